@@ -26,7 +26,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all floorplan pdn place cts hold global-route route finish gds check-floorplan clock-report test ci ci-function ci-flow \
+.PHONY: all floorplan pdn place cts hold global-route route eco finish final-timing ir-estimate gds check-floorplan clock-report test ci ci-function ci-flow \
   early signoff signoff-run bench picture FORCE
 all: place
 
@@ -46,7 +46,9 @@ $(BUILD_DIR)/stamps/route.sum: $(BUILD_DIR)/global_route_repaired.odb flow/route
 	@mkdir -p $(BUILD_DIR)/stamps
 	@{ sha256sum $(filter-out FORCE,$^); echo "DRT_PASSES=$(DRT_PASSES)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(BUILD_DIR)/stamps/finish.sum: $(BUILD_DIR)/routed.odb flow/finish.tcl flow/read_kit.tcl $(SDC_FILES) FORCE
+$(BUILD_DIR)/stamps/eco.sum: $(BUILD_DIR)/routed.odb flow/eco.tcl flow/read_kit.tcl $(SDC_FILES) FORCE
+	$(content_stamp)
+$(BUILD_DIR)/stamps/finish.sum: $(BUILD_DIR)/eco.odb flow/finish.tcl flow/read_kit.tcl $(SDC_FILES) FORCE
 	$(content_stamp)
 $(BUILD_DIR)/stamps/gds.sum: $(BUILD_DIR)/final.def flow/gds.sh FORCE
 	$(content_stamp)
@@ -95,9 +97,31 @@ route: $(BUILD_DIR)/routed.odb
 $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/stamps/route.sum
 	$(call openroad_stage,route)
 
+eco: $(BUILD_DIR)/eco.odb
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/stamps/eco.sum
+	$(call openroad_stage,eco)
+
 finish: $(BUILD_DIR)/final.odb
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/stamps/finish.sum
 	$(call openroad_stage,finish)
+	$(MAKE) final-timing
+
+# Setup and hold of the final database at SS and FF in both modes, one corner a session as the
+# sign-off times them
+final-timing:
+	pids=""; \
+	for corner in slow fast; do for mode in func shift; do \
+	  sdc=constraints/$(DESIGN_NAME).sdc; [ $$mode = shift ] && sdc=constraints/$(DESIGN_NAME)_shift.sdc; \
+	  KIT_DIR=$(KIT_DIR) DB=$(BUILD_DIR)/final.odb SPEF=$(BUILD_DIR)/final.spef CORNER=$$corner MODE_SDC=$$sdc \
+	    openroad -exit -no_init -threads 2 flow/corner_timing.tcl > $(BUILD_DIR)/reports/final_timing_$${corner}_$$mode.txt 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for file in $(BUILD_DIR)/reports/final_timing_*.txt; do \
+	  grep -q '^worst slack min' $$file || { echo "final-timing: no result in $$file"; status=1; }; \
+	  echo "$$(basename $$file .txt): $$(grep -E '^(worst slack|tns)' $$file | tr '\n' ' ')"; \
+	done; \
+	exit $$status
 
 gds: $(BUILD_DIR)/final.gds
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/stamps/gds.sum
@@ -107,6 +131,13 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/stamps/gds.sum
 # Checks
 check-floorplan: $(BUILD_DIR)/placed.odb
 	$(PYTHON) scripts/check_floorplan.py $(BUILD_DIR)
+
+# Static IR drop of the placed database, an estimate with default activity
+ir-estimate: $(BUILD_DIR)/placed.odb
+	KIT_DIR=$(KIT_DIR) DB=$(BUILD_DIR)/placed.odb SDC=$(SDC_FILES) OUT=$(BUILD_DIR) THREADS=$(THREADS) \
+	  openroad -exit -no_init -threads $(THREADS) flow/ir_estimate.tcl > $(BUILD_DIR)/logs/ir_estimate.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/logs/ir_estimate.log; exit 1; }
+	grep -E 'Worstcase IR drop|Percentage drop' $(BUILD_DIR)/logs/ir_estimate.log
 
 # Clock arrival at the port registers, the macros and every register of the final database
 clock-report: $(BUILD_DIR)/final.odb

@@ -1,6 +1,6 @@
 # Finish: final database, DEF, netlist and SPEF
 source flow/read_kit.tcl
-read_db $::env(OUT)/routed.odb
+read_db $::env(OUT)/eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -22,6 +22,10 @@ write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $::env(OUT)/final.v
 # Parasitics from the routed wires, with the platform's extraction rules
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(OUT)/final.spef
+
+# Extraction does not annotate the timer, and without the SPEF the report was +124.7 ps where
+# the sign-off read -80.0 ps on the same layout (run R09)
+read_spef $::env(OUT)/final.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -7,8 +7,17 @@ read_sdc $::env(SDC)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Outline from the synthesized area
-# Plain flops count at the size of the scan flop that replaces them, and every port gets a buffer.
+# Outline, frozen at the RTL freeze: 1.5:1 at 46% of the frozen netlist's area at global placement
+set site_width 0.054
+set row_height 0.270
+set core_width 218.322
+set core_height 145.800
+set margin 1.080
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
+# The netlist's own estimate, with plain flops at the size of their scan twin and a buffer on
+# every port, is reported against the frozen core so that a grown netlist shows here first.
 set db [ord::get_db]
 set cell_area 0.0
 set macro_area 0.0
@@ -27,19 +36,12 @@ foreach inst [$block getInsts] {
 set buffer [$db findMaster BUFx2_ASAP7_75t_R]
 set buffer_area [expr {[$buffer getWidth] * [$buffer getHeight] / double($dbu * $dbu)}]
 set cell_area [expr {$cell_area + [llength [$block getBTerms]] * $buffer_area}]
-
-# Taps add about one site in 90 to every row
-set utilization 0.46
-set aspect 1.5
-set core_area [expr {($cell_area * 1.011 + $macro_area) / $utilization}]
-set site_width 0.054
-set row_height 0.270
-set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
-set margin 1.080
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+set estimate [expr {($cell_area * 1.011 + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, estimated utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * $estimate}]]
+if {$estimate > 0.48} {
+  error "floorplan: the netlist needs more than the frozen core allows"
+}
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \

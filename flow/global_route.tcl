@@ -30,6 +30,9 @@ global_route -congestion_iterations 30 -allow_congestion -critical_nets_percenta
   -congestion_report_file $::env(OUT)/reports/congestion.rpt -verbose
 write_db $::env(OUT)/global_route.odb
 
+# Legalisation keeps a free site each side of every cell, as in placement
+set_placement_padding -global -left 1 -right 1
+
 # Setup on global-route parasitics, then legalise the few moved cells
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

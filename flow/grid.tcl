@@ -5,7 +5,10 @@ set m5_strap_pitch 5.400
 set m5_strap_offset 0.300
 set m8_strap_width 1.600
 set m8_strap_spacing 0.800
-set m8_strap_pitch 10.800
+# At a 10.8 um pitch the macros crossed by one M5 pair of each net dropped 12.9 mV, against 7.1
+# for those crossed by two (run R09). Halving the pitch doubles the M5 to M8 stacks along every
+# strap; the flow's own analysis of R09's placement then gave 6.9 mV at the macros.
+set m8_strap_pitch 5.400
 set m8_strap_offset 2.000
 set m9_strap_width 1.600
 set m9_strap_spacing 0.800

@@ -20,6 +20,9 @@ foreach corner {slow fast} {
   report_checks -path_delay min_max -scenes $corner -format end -group_path_count 1 -digits 1
 }
 
+# Legalisation keeps a free site each side of every cell, as in placement
+set_placement_padding -global -left 1 -right 1
+
 # The margin covers the step from placement estimates to extracted wires
 repair_timing -hold -hold_margin 15 -repair_tns 100
 detailed_placement -max_displacement {100 80}

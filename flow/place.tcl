@@ -34,6 +34,10 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -skip_pin_swap -repair_tns 100
+# One free site each side of every cell in legalisation, as in global placement, to give the
+# pins on M1 room for their M2 access. The largest class of the router's markers was M2
+# end-of-line keep-out among cell pins (run R09).
+set_placement_padding -global -left 1 -right 1
 # Port buffers of the north pins start above the macro row, 42 um from the nearest row
 detailed_placement -max_displacement {100 80}
 optimize_mirroring

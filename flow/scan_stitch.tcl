@@ -87,6 +87,14 @@ proc port_net {name} {
   return $net
 }
 
+# Centre of a port's pin, in um
+proc port_location {name} {
+  set block [ord::get_db_block]
+  set box [[$block findBTerm $name] getBBox]
+  set dbu [$block getDefUnits]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
 # Instance pins on a net, by direction
 proc net_pins {net direction} {
   set pins {}
@@ -242,6 +250,24 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   puts "scan_stitch: chain $chain, [llength $order] flops, [expr {$chain < $core_chains ? "clk" : "reg_clk"}]"
 }
 close $report
+
+# Port buffers were inserted before the chains existed, so a scan port that only now meets a
+# flop gets its BUFx2 here, as every other port has one
+set port_buffers 0
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set net [port_net "scan_in\[$chain\]"]
+  if {![is_buffer [net_pins $net input]]} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name scan_in_buffer_$chain \
+      -location [port_location "scan_in\[$chain\]"]
+    incr port_buffers
+  }
+  set net [port_net "scan_out\[$chain\]"]
+  if {![is_buffer [net_pins $net output]]} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name scan_out_buffer_$chain -location [port_location "scan_out\[$chain\]"]
+    incr port_buffers
+  }
+}
+puts "scan_stitch: $port_buffers scan port buffers added"
 
 puts [format "scan_stitch: %d chains, %d clk and %d reg_clk flops, %d end swaps, %.0f um between flops" \
   [llength $chains] $core_count [llength $port_flops] $reordered [expr {$wire_length / $dbu}]]

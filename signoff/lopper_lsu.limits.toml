@@ -138,3 +138,8 @@ min = 2.0
 [[goal]]
 figure = "bench_max_prediction_latency"
 max = 5
+
+# Outline at RTL freeze: 1.5:1 at 46% utilization of the frozen netlist (220.48 x 147.96 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 32650

@@ -1,0 +1,101 @@
+# Post-route ECO: slew, capacitance, setup and hold on extracted wires, then incremental routing
+set corners {slow fast}
+source flow/read_kit.tcl
+read_db $::env(OUT)/routed.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_thread_count $::env(THREADS)
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use [concat [get_lib_cells *x1p*_ASAP7*] [get_lib_cells *xp*_ASAP7*] [get_lib_cells DFFHQx4*]]
+unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
+set block [ord::get_db_block]
+
+# Extracted wires, as the sign-off reads them, at both corners
+proc extract_and_read {name} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(OUT)/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(OUT)/$name.spef
+  }
+}
+
+proc report_corners {label} {
+  foreach corner {slow fast} {
+    puts "$label, corner $corner"
+    report_checks -path_delay min_max -scenes $corner -format end -group_path_count 1 -digits 1
+  }
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(OUT)/reports/eco_${label}_electrical.rpt
+  puts "$label: [exec grep -c {(VIOLATED)} $::env(OUT)/reports/eco_${label}_electrical.rpt] slew and capacitance violations"
+}
+
+extract_and_read eco_before
+report_corners before
+
+# Every cell as it stands, so that the nets of cells that the repair adds, resizes or moves can
+# be found afterwards
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repairs
+# The SPEF holds the wires of the routed nets, and the timer estimates a net that the repair
+# changes from its placement until the next extraction.
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap -repair_tns 100
+repair_timing -hold -hold_margin 5 -repair_tns 100
+
+# Only new and resized cells move in legalisation
+set_placement_padding -global -left 1 -right 1
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement -max_displacement {40 20}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Nets of the changed cells lose their wires and are routed again
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed cells added, resized or moved, [dict size $touched] nets to route again"
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(OUT)/reports/congestion_eco.rpt
+global_connect
+
+detailed_route -output_drc $::env(OUT)/reports/eco_route_drc.rpt -save_guide_updates -verbose 1
+write_db $::env(OUT)/eco.odb
+
+extract_and_read eco_after
+report_corners after
