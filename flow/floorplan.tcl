@@ -161,7 +161,7 @@ set track_width 0.032
 set m7_spacing 0.040
 set strap_edges {}
 for {set x [expr {$margin + $m5_strap_offset}]} {$x < $margin + $core_width} {set x [expr {$x + $m5_strap_pitch}]} {
-  lappend strap_edges [list $x [expr {$x + 2 * $m5_strap_width + $m5_strap_spacing}]]
+  lappend strap_edges [list [expr {$x - $m5_strap_width / 2}] [expr {$x + 1.5 * $m5_strap_width + $m5_strap_spacing}]]
 }
 set die_top_dbu [expr {round($die_height * $dbu)}]
 set track_count 0
