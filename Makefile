@@ -26,7 +26,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all floorplan pdn place cts hold global-route route eco finish final-timing ir-estimate gds check-floorplan clock-report test ci ci-function ci-flow \
+.PHONY: all floorplan pdn place cts hold global-route route eco finish final-timing ir-estimate route-markers gds check-floorplan clock-report test ci ci-function ci-flow \
   early signoff signoff-run bench picture FORCE
 all: place
 
@@ -138,6 +138,16 @@ ir-estimate: $(BUILD_DIR)/placed.odb
 	  openroad -exit -no_init -threads $(THREADS) flow/ir_estimate.tcl > $(BUILD_DIR)/logs/ir_estimate.log 2>&1 \
 	  || { tail -n 20 $(BUILD_DIR)/logs/ir_estimate.log; exit 1; }
 	grep -E 'Worstcase IR drop|Percentage drop' $(BUILD_DIR)/logs/ir_estimate.log
+
+# The detailed router's markers classed by what they touch, with a map
+route-markers: $(BUILD_DIR)/routed.odb
+	KIT_DIR=$(KIT_DIR) ODB=$(BUILD_DIR)/routed.odb REPORT=$(BUILD_DIR)/reports/route_drc.rpt \
+	  DUMP=$(BUILD_DIR)/reports/route_markers_geometry.txt \
+	  openroad -exit -no_init -threads $(THREADS) scripts/route_markers_dump.tcl > $(BUILD_DIR)/logs/route_markers.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/logs/route_markers.log; exit 1; }
+	$(PYTHON_EXE) scripts/route_markers.py $(BUILD_DIR)/reports/route_drc.rpt $(BUILD_DIR)/reports/route_markers_geometry.txt \
+	  --table $(BUILD_DIR)/reports/route_markers.txt --png $(BUILD_DIR)/reports/route_markers.png
+	head -n 12 $(BUILD_DIR)/reports/route_markers.txt
 
 # Clock arrival at the port registers, the macros and every register of the final database
 clock-report: $(BUILD_DIR)/final.odb

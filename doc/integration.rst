@@ -5,10 +5,54 @@ Lopper-LSU integration notes
 core's memory issue queue, its load queue and four copies of the
 memory-dependence predictor on 16 ``fakeram7_256x32`` macros. The core logic
 runs on ``clk`` at 800 MHz and the register port on ``reg_clk`` at 100 MHz,
-asynchronous to it. The block is fed at its M9 pins and leaves one M7 track in
-three to the core. The ports, registers and their cycle-level behaviour are
-given in the interface specification (Lopper-LSU interface), and the sizes and
-budgets behind them in the plan (Lopper-LSU specification and plan).
+asynchronous to it. The die is 220.48 x 147.96 um and is frozen at that size.
+The block is fed at its M9 pins and leaves one M7 track in three to the core.
+The ports, registers and their cycle-level behaviour are given in the
+interface specification (Lopper-LSU interface), and the sizes and budgets
+behind them in the plan (Lopper-LSU specification and plan).
+
+Every figure below that comes from a layout is from run R09, the first full
+pass to GDS, whose sign-off run failed. The layout is not clean and the block
+is not signed off, so positions, delays and drops will change.
+
+Pins
+----
+
+Signal pins sit on all four edges, on M5 to the north and south and on M4 to
+the east and west, at a pitch of at least 0.096 um (two M5 tracks). The table
+was read by query from the final database of run R09. Coordinates are from the
+block's lower-left corner.
+
+=====  =====  ====  ============================================  ========================
+Edge   Layer  Pins  Ports                                         Position in R09 (um)
+=====  =====  ====  ============================================  ========================
+north  M5     232   ``disp_*`` of slots 0 to 3                    from x = 40.4, 85.7, 130.3
+                                                                  and 175.6, 4.4 um each
+north  M5           ``disp_iq_free``, ``disp_lq_free``,           x = 110.2 to 114.2
+                    ``flush_*``, ``ret_*``, ``rst_n``
+north  M5           ``clk``                                       x = 129.3
+south  M5     374   ``iss_*``, ``ld_*``, ``st_*``                 x = 96.7 to 132.5
+west   M4     36    ``wake_*``                                    y = 72.3 to 75.7
+east   M4     95    ``reg_*``, ``reg_clk``, ``reg_rst_n``,        y = 70.8 to 77.2
+                    ``scan_en``, ``test_mode``, ``scan_out``
+east   M4           ``scan_in``, 20 unused ``reg_wdata`` bits     y = 0.7 to 3.3
+top    M9     41    ``VDD`` (20), ``VSS`` (21)                    full-height straps
+=====  =====  ====  ============================================  ========================
+
+Slot k's dispatch pins stand over predictor copy k, and the retire, flush and
+free-count pins over the central gap of the macro row (Lopper-LSU macro
+placement and bank mapping). The ``reg_wdata`` bits 10, 11 and 14 to 31 have no
+load inside the block and may be tied off.
+
+Most input ports meet a hold buffer first, which hold repair at FF added in
+front of the ``BUFx2_ASAP7_75t_R`` port buffer. In run R09 the first cells of
+the north dispatch ports sit in the central gap of the macro row, more than
+50 um east of slot 0's pins, so those input wires are long. The SS model of that
+run gives the input pins up to 33.5 fF (``disp_src_tag[48]``), with a median
+of 13.4 fF on the north edge, 11.1 fF on the south edge and 10.9 fF on the
+west edge. The constraints assume a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF
+load on every port, so the chip's drivers must be checked against the model's
+capacitances.
 
 Rules at the ports
 ------------------
@@ -39,8 +83,7 @@ with its cycle timing (section "Rules for the surrounding core").
 Every input is captured in a flop near its edge and every output leaves a
 flop. The constraints give each interface an external delay counted from the
 mean clock arrival at the block's registers, and the plan lists them with what
-remains inside the block (section "Port budgets"). Every port is timed with a
-``BUFx2_ASAP7_75t_R`` driver and a 10 fF load.
+remains inside the block (section "Port budgets").
 
 Clocks
 ------
@@ -54,6 +97,29 @@ The register port's handshake assumes a ``reg_clk`` period between about 3 and
 or ``reg_clk`` faster, must keep the ratio inside this range. In shift mode
 both clocks run at 10 ns, and register traffic is not supported there.
 
+Each clock has its own tree inside the block, so the chip sees a long
+insertion delay from each clock pin. The figures are from the clock report of
+run R09 on the final database with its extracted wires, at SS. They will
+change with every clock-tree run.
+
+===========  =======================  ========  =========  ========
+Clock        Sinks                    Min (ps)  Mean (ps)  Max (ps)
+===========  =======================  ========  =========  ========
+``clk``      Port registers (639)     493.2     523.2      538.5
+``clk``      Free registers (3,243)   485.2     525.3      540.3
+``clk``      Gated registers (4,048)  403.9     516.8      569.5
+``clk``      Clock gates (109)        303.3     401.6      429.0
+``clk``      Macros (16)              454.3     535.8      632.8
+``reg_clk``  Port registers (55)      150.6     154.1      155.5
+``reg_clk``  All registers (81)       148.4     153.5      155.5
+===========  =======================  ========  =========  ========
+
+The port budgets count from the mean arrival at the block's registers. For
+them to hold, the chip's tree must deliver ``clk`` to the block's pin about
+523 ps ahead of the core registers that talk to the block, or the chip's
+timing must use the block's Liberty models, whose arcs include the delay. In the SS model of run R09, for
+example, ``iss_ld_valid[0]`` switches 606 ps after ``clk`` into 1.44 fF.
+
 Resets
 ------
 
@@ -63,6 +129,12 @@ through a two-flop synchroniser in their own domain. Either can be applied
 alone, and neither disturbs a transfer on the other side beyond the outcomes
 that the interface specification lists (section "Register port cases").
 ``reg_rst_n`` must be held for at least two ``reg_clk`` cycles.
+
+Every flop outside the synchronisers has a synchronous reset, because the
+kit's scan flops have no asynchronous one. Each clock must therefore run while
+its reset is asserted. The outputs reach their reset values at the first
+rising edge after the reset asserts. The constraints bound each reset port to
+its synchroniser by one ``clk`` period and check no removal or hold on it.
 
 After ``rst_n`` is released the core needs a short start.
 
@@ -81,46 +153,59 @@ Scan
 
 ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]`` sit on the
 east edge. In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks
-run at 10 ns. ``scan_en`` also drives the test enable of every clock gate. In
-the RTL ``scan_out`` is tied to 0, and the chains exist only in the placed
-netlist.
+run at 10 ns, with every port held to 40% of the period. ``scan_en`` also
+drives the test enable of every clock gate. In functional operation both are
+0. The constraints cover functional operation and shift, and no capture mode
+is timed. In the RTL ``scan_out`` is tied to 0, and the chains exist only in
+the placed netlist.
 
 Every flop except the two stages of each reset synchroniser is replaced by an
 ``SDFH`` scan flop after synthesis, and the flops are stitched into eight
-chains after global placement.
+chains after global placement. Chains 0 to 6 take the ``clk`` flops in bands
+from south to north, with lengths equal within one flop, and chain 7 takes
+every ``reg_clk`` flop. The lengths below are those of run R09.
 
-=======  ===========  =============================================================
-Chain    Clock        Flops
-=======  ===========  =============================================================
-0 to 6   ``clk``      Every ``clk`` flop, in bands from south to north, lengths
-                      equal within one flop
-7        ``reg_clk``  Every ``reg_clk`` flop
-=======  ===========  =============================================================
+=====================  ===========  =====  ===============================
+Chains                 Clock        Flops  ``scan_out`` against ``scan_in``
+=====================  ===========  =====  ===============================
+0, 1, 2, 4 and 5       ``clk``      1,041  Inverted
+3 and 6                ``clk``      1,042  True
+7                      ``reg_clk``  79     Inverted
+=====================  ===========  =====  ===============================
 
-Each chain runs as a serpentine that starts and ends near the east edge, beside
-its scan ports. No chain crosses a clock domain, and no chain ends on the first
-stage of a synchroniser. ``SDFH`` has only a QN output, so each stage drives
-the next one inverted, and a flop shifts out the complement of its state. The
-stitch step writes the order of every chain, with this inversion marked for
-each stage, beside the placed database (``scan_chains.txt``), and pattern
-generation must take it from there.
+``SDFH`` has only a QN output, so each stage drives the next one inverted, and
+a chain of odd length shifts out the complement of its input. No chain crosses
+a clock domain, and no chain ends on the first stage of a synchroniser. The
+stitch step writes the order of every chain, with the inversion of each
+stage, to ``scan_chains.txt`` beside the placed database
+(``build/lopper_lsu/``). Pattern generation must take it from there, because
+``make views`` does not copy it. The scan shift simulation of run R09 shifted
+a pattern through all eight chains of the final netlist (2,244 shift cycles).
+In that run ``scan_in[7]`` reaches its first flop without a port buffer.
 
 Power and IR drop
 -----------------
 
-The block is fed at its M9 pins, which the core's grid joins. Inside, the grid
-has M1 and M2 rails on every row, vertical M5 strap pairs every 5.4 um, and
-horizontal M8 and vertical M9 straps every 10.8 um. The macros' M4 supply
-stripes join the M5 straps that cross them.
+The block is fed at its M9 pins, which the core's grid joins. The pins are
+1.6 um wide straps over the full core height, VDD and VSS 2.4 um apart and
+each repeating every 10.8 um, so the core's M9 straps must use the same pitch
+and line up with them. Inside, the grid has M1 and M2 rails on every row,
+vertical M5 strap pairs every 5.4 um, and horizontal M8 and vertical M9 straps
+every 10.8 um. The macros' M4 supply stripes join the M5 straps that cross
+them.
 
 The specification gives 2% of 0.63 V (12.6 mV) per rail of static IR drop to
 this block, measured from its M9 pins at SS, with 1.2 mW for each macro and
-the logic's power at the workload run's activity. The drop of the core's own
-grid above the block is the core's, and the two add at the chip level. This
-is the outcome of the design review ("Design review of the Lopper-LSU plan",
-section D7), which found 1.3% to 2.7% for the core's grid on this kit and made
-no change to the block. The block's share is covered by the sign-off ir check,
-which has not been run yet.
+the logic's power at the workload run's activity. That 2% is the block's own
+share. The core's grid above the block adds its own drop, and the two add at
+the chip level. This is the outcome of the design review ("Design review of
+the Lopper-LSU plan", section D7), which found 1.3% to 2.7% for the core's
+grid on this kit and made no change to the block.
+
+The sign-off run in R09 found 2.04% on VDD and 2.09% on VSS, at the bank-3
+macros of copies 1 and 2 beside the central gap, so the block misses its own
+share for now. The sign-off power check of that run gives 71.8 mW for the
+block.
 
 M7 reservation
 --------------
@@ -133,54 +218,68 @@ in order from the west edge. A track is reserved whenever fewer than a third
 of the tracks so far are reserved, unless it lies beside an M5 strap, where
 the via stacks up to M8 land. The next clear track is then reserved in its
 place. The reserved tracks are therefore not evenly spaced, and the core must
-take their positions from the floorplan database rather than from a fixed
-period. The script reports how many tracks it reserved.
+take their positions from the abstract rather than from a fixed period. In run
+R09 the script reserved 1,149 of the 3,445 tracks, and the abstract leaves
+them free between 1,046 M7 obstruction strips. Every other layer is obstructed
+over the whole block.
+
+The tracks lie on the kit's M7 grid (x = 0.016 + 0.064 n um from the block's
+origin), so the block must be placed with its x origin on a multiple of 64 nm
+for them to meet the core's tracks. The die width (220.482 um) is not a whole
+number of M7 pitches, so a placement mirrored about the vertical axis (MY or
+R180) meets the grid only with its x origin 30 nm past a multiple of 64 nm.
+
+Instances on the die
+--------------------
+
+The chip carries one block per core, 96 on the die, all from the same views.
+They hold 1,536 macros and take 3.13 mm2 of die area. At the figure of the
+sign-off power check in run R09 they draw about 6.9 W. Each instance brings
+its own eight chains, 768 in all, which the chip's test logic must chain or
+compress. The pin edges follow the core's data flow (dispatch and retire to
+the north, the pipes to the south, wakeup to the west and the register port
+to the east), so every instance normally stands in the same orientation
+relative to its core.
 
 Macro placement and bank mapping
 --------------------------------
 
-The 16 ``fakeram7_256x32`` macros (8.36 x 42 um each) stand in one row against
-the north core edge. They are grouped by predictor copy, copy 0 to the west,
-and copy k sits under the dispatch pins of slot k. Copies 0 and 1 stand from
-the west core edge and copies 2 and 3 up to the east core edge. The central
-gap between copies 1 and 2 takes the rest of the width, and the floorplan
-script stops if it would be under 10 um. The gap carries the retire, flush and
-free-count signals, and the ``clk`` and ``rst_n`` pins sit above it.
+The 16 macros stand in one row against the north core edge, grouped by copy
+under their slot's dispatch pins, with their pin channels between mirrored
+pairs. Positions, orientations and the bank mapping are given in the
+macro placement note (Lopper-LSU macro placement and bank mapping). The flow
+scripts build the row by query. ``flow/floorplan.tcl`` finds the 16 macros by
+their master, reads copy and bank from each instance name, places the row, the
+channel blockages, the pins and the M7 obstructions, and stops if it finds any
+other number of macros. ``flow/pdn.tcl`` builds the grid and connects each
+macro's supply stripes to it.
 
-Each copy is two mirrored pairs. The macro has its signal pins on its west
-side on M4, so banks 0 and 2 are placed in orientation MY and banks 1 and 3 in
-R0, and each pair faces a 5.4 um channel. The channel holds only routes. It
-carries a placement blockage from 2 um below the macros to the core edge,
-because its short rows would get no tap cells. Standard-cell rows stop 2 um
-short of every macro.
+Hand-off views
+--------------
 
-=====  ===========  =============================
-Bank   Orientation  West edge within its copy
-=====  ===========  =============================
-0      MY           0
-1      R0           13.76 um
-2      MY           22.66 um
-3      R0           36.42 um
-=====  ===========  =============================
+``make views`` builds every view into ``build/lopper_lsu/views/`` from the
+committed files. It builds the final database and the GDS first when they are
+missing or out of date.
 
-Positions are rounded up to the 48 nm grid, and a copy spans 44.78 um. Copies 0
-and 1 are 0.54 um apart, copies 2 and 3 about 0.44 um, and copy 3 ends about
-0.1 um short of the east core edge.
+=========================  ====================================  ===========================================
+View                       File                                  Made by
+=========================  ====================================  ===========================================
+Abstract                   ``lopper_lsu.lef``                    ``flow/views.tcl`` (slow session), from
+                                                                 the final database
+Timing model, SS           ``lopper_lsu_ss.lib``                 ``flow/views.tcl`` (``CORNER=slow``)
+Timing model, FF           ``lopper_lsu_ff.lib``                 ``flow/views.tcl`` (``CORNER=fast``)
+Layout                     ``final.gds``                         ``flow/gds.sh`` (``make gds``)
+Netlist                    ``final.v``                           ``flow/finish.tcl`` (``make finish``)
+Extracted wires            ``final.spef``                        ``flow/finish.tcl`` (``make finish``)
+Constraints                ``lopper_lsu.sdc``,                   Copied from ``constraints/``
+                           ``lopper_lsu_shift.sdc``
+=========================  ====================================  ===========================================
 
-A load in dispatch slot k reads copy k. Its PC selects the bank, row and tag as
-below, so consecutive instructions fall in different banks. A training write
-goes to the same bank and row of all four copies.
-
-=======  =========================================
-PC bits  Use
-=======  =========================================
-[3:2]    Bank, one of the copy's four macros
-[11:4]   Row within the macro (256 rows)
-[19:12]  Tag, stored in the entry and compared
-=======  =========================================
-
-The flow scripts build this by query. ``flow/floorplan.tcl`` finds the 16
-macros by their master, reads copy and bank from each instance name, places
-the row, the channel blockages, the pins and the M7 obstructions, and stops if
-it finds any other number of macros. ``flow/pdn.tcl`` builds the grid and
-connects each macro's supply stripes to it.
+Each timing model is written in a session of its own from the final database
+and its SPEF, with the functional constraints less their input drivers and
+with propagated clocks. There is no TT model and no shift-mode model. The
+macros have an abstract only, so their cells are empty in the GDS and the
+chip must merge the memory release's layout for ``fakeram7_256x32``. The
+netlist leaves out fill, decap and tap cells. Both SDC files source the SDC
+helpers of the sign-off command (``/opt/signoff/sdc.tcl``, for
+``at_mean_arrival``), so they read only where that command is installed.

@@ -6,7 +6,7 @@ loads must wait for an older store. It holds the 32-entry memory issue queue,
 the load queue and four copies of the instruction-distance predictor described
 in "Memory dependence prediction method based on instruction distance"
 (sections 2.1 and 2.2). The block is one flat level, ``lopper_lsu``, closed on
-ASAP7 at 800 MHz (SS, 0.63 V, 100 C) with about 50,000 placed cells and 16
+ASAP7 at 800 MHz (SS, 0.63 V, 100 C) with about 66,000 placed cells and 16
 ``fakeram7_256x32`` macros. Its ports, registers and cycle-level behaviour are
 given in the interface specification (Lopper-LSU interface).
 
@@ -253,7 +253,8 @@ Load-queue depth moves the size of the block most. Each entry holds 82 flops
 and its share of two 45-bit address compares, so 16 entries move the count by
 about 1,300 flops and the compare and select logic with them. The plan is 48
 entries. Any depth from 32 to 64 is accepted, and the depth is fixed after the
-first synthesis as the one that comes nearest 50,000 placed cells.
+first synthesis as the one that comes nearest 50,000 placed cells. At 32, the
+floor of the range, the block came to 65,644 placed cells (Core size).
 
 The measured count is given in the README.
 
@@ -371,20 +372,78 @@ Utilization counts standard cells with taps plus macros over the core area at
 global placement, and it starts at 46%, to leave the routing room that the
 two store-address broadcasts and the wait matrix need on M5 to M7.
 
-=======================================  ================
-Item                                     Area
-=======================================  ================
-8,000 scan flops at 0.36 um2             2,880 um2
-42,000 other cells at 0.08 um2           3,360 um2
-Tap cells, rounded                       about 60 um2
-16 macros of 8.36 x 42 um (351 um2)      5,620 um2
-Total                                    about 11,920 um2
-Core at 46%                              about 25,900 um2
-1.5:1, wide side north and south         197 x 131 um
-=======================================  ================
+The first estimate was about 50,000 placed cells (8,000 scan flops and 42,000
+other cells) with 48 load-queue entries. Run R09 (RTL of commit 7a6d045) has
+32 entries, the fewest that the specification accepts, and measured 62,888
+cells at synthesis, 16 of them macros, and 65,644 placed standard cells, 31%
+over the estimate. The flops came out close to it, and the other cells did
+not.
 
-These are estimates. The outline follows the synthesized area once the depth
-of the load queue is fixed.
+The split by unit comes from a synthesis of the same RTL with the settings of
+the flow's synthesis script, in which each unit is kept as a module of its own
+(``read_slang --keep-hierarchy`` and ``keep_hierarchy`` on the unit modules).
+Flops are counted before the scan swap. Clock gates and buffers count as other
+cells, and the macros are left out. Area is the Liberty area at synthesis.
+
+=======================================================  =====  ===========  ==========
+Unit                                                     Flops  Other cells  Area (um2)
+=======================================================  =====  ===========  ==========
+Issue queue, with wait and age matrices and pickers      2,963  33,335       4,506
+Load queue, 32 entries with the store search             3,133  17,759       3,019
+Predictor copies, four, with bank muxes and tag compare  220    2,704        323
+Prediction pipeline, target ages and lookup counts       316    1,222        209
+Training engine and sweep                                125    577          96
+Register port and counters, with synchronisers           488    1,822        321
+Top-level capture and reset synchronisers                211    399          94
+Sum of the units                                         7,456  57,818       8,568
+Flat synthesis, run R09                                  7,372  55,500       8,305
+Flat less the sum                                        -84    -2,318       -263
+=======================================================  =====  ===========  ==========
+
+Both runs add the 16 macros (5,504 um2 in Liberty), so the flat run has 62,888
+cells and 13,809 um2. The flat synthesis is 2,402 cells (3.7%) and 263 um2
+smaller than the sum of the units, because it optimises across the unit ports,
+which the synthesis by unit cannot do. It has 84 fewer flops and 238 fewer
+buffers. We have not traced the rest of the difference cell by cell.
+
+Placement adds 2,772 cells to the 62,872 standard cells of the netlist in run
+R09: 696 port buffers, 1,999 buffers from design repair (slew, capacitance and
+the ``scan_en`` and ``test_mode`` trees) and 77 from timing repair (109 added,
+32 removed). That gives the 65,644 placed cells.
+
+The estimate was low for three reasons. The issue queue alone has about 36,300
+cells, close to the 42,000 that the estimate allowed for all the logic,
+because most of its cost is per entry and per pair of entries. Its 32x32
+wait matrix holds 1,024 flops and its age matrix a triangle of 496, and every entry compares its age with the eight
+target ages of a dispatch group (256 compares of 9 bits), its two source tags
+with the four wake tags (256 compares of 8 bits) and its age with the squash
+age, in every cycle. The oldest-first pick of three loads and two stores and
+the column clears add AND-OR trees across all 32 entries. In the load queue
+every entry compares its 45-bit address and byte mask with both store addresses
+in every cycle, 64 address compares in all, and each entry takes its address
+from any of the three load pipes. Finally the estimate had no buffers. The
+flat netlist holds 7,451 buffers, and placement adds 2,772 more. The other
+cells also average 0.11 um2 rather than the 0.08 um2 assumed.
+
+========================================  ========================  =============================
+Item                                      Estimate                  Run R09
+========================================  ========================  =============================
+Scan flops                                8,000 at 0.36 um2         7,368, and 4 reset
+                                                                    synchroniser flops
+Other placed cells                        42,000 at 0.08 um2        58,272
+Standard cells with taps                  about 6,300 um2           8,971 um2 at global placement
+16 macros of 8.36 x 42 um (351 um2)       5,620 um2                 5,618 um2
+Utilization                               46%                       45.8% at global placement
+Core area                                 about 25,900 um2          31,831 um2
+Core, 1.5:1, wide side north and south    197 x 131 um              218.32 x 145.80 um (1.497:1)
+Die                                                                 220.48 x 147.96 um
+========================================  ========================  =============================
+
+The outline is frozen at the core and die of run R09, 218.32 x 145.80 um and
+220.48 x 147.96 um with a margin of 1.08 um on every side. The floorplan
+script still reports the netlist's own estimate (every flop at the size of its
+scan flop, one buffer per port) against that core, and stops above 48%. The
+unit table is made by ``make synth-units``.
 
 Macro row
 ~~~~~~~~~
@@ -405,7 +464,7 @@ carries a placement blockage, because its short rows get no tap cells.
 Per copy the row takes 4 x 8.36 + 2 x 5.4 + 0.54 = 44.8 um with the space
 between its pairs, so the four copies take about 180 um. Copies 0 and 3 stand
 at the west and east core edges, and the central gap between copies 1 and 2
-takes the rest of the core width, about 17 um at the 197 um estimate. The
+takes the rest of the core width, 38.1 um in the frozen 218.32 um core. The
 floorplan script stops when the gap would be under 10 um. The dispatch pins
 sit on M5 above their copy, and the retire, flush and free-count pins above
 the gap. Their wires cross the row on M5 to M7 over the macros, which block
@@ -431,7 +490,9 @@ west   36    M4     ``wake_*``
 east   95    M4     ``reg_*``, ``reg_clk``, ``reg_rst_n``, ``scan_*``, ``test_mode``
 =====  ====  =====  ================================================================
 
-The south edge is the densest, at about 0.53 um a pin against 48 nm M5 tracks.
+The south edge is the densest. The pin placer packs its 374 pins at two M5
+tracks (96 nm) near the middle of the edge, x = 96.7 to 132.5 um in run R09,
+where the load queue's capture flops and broadcasts start.
 Slot k's PC pins sit over copy k. Every input is captured in a flop within
 reach of its edge and every output leaves a flop, so no port path holds logic.
 Every port has a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load in the

@@ -9,7 +9,7 @@ SDC_FILES ?= constraints/$(DESIGN_NAME).sdc
 
 FLOW_ENV = DESIGN=$(DESIGN_NAME) BUILD_DIR=$(BUILD_DIR) KIT_DIR=$(KIT_DIR)
 
-.PHONY: setup synth
+.PHONY: setup synth synth-units
 
 # Kit view
 setup: $(BUILD_DIR)/setup.done
@@ -42,3 +42,10 @@ $(BUILD_DIR)/reports/synth_timing.txt: $(BUILD_DIR)/synth.v $(BUILD_DIR)/stamps/
 	  > $(BUILD_DIR)/logs/synth_timing.log 2>&1 \
 	  || { tail -n 20 $(BUILD_DIR)/logs/synth_timing.log; exit 1; }
 	tail -n 1 $(BUILD_DIR)/logs/synth_timing.log
+
+# Synthesis with each unit kept as a module, for the cell counts by unit in the plan
+synth-units: $(BUILD_DIR)/setup.done
+	mkdir -p build/units/reports
+	DESIGN=$(DESIGN_NAME) BUILD_DIR=build/units KIT_DIR=$(KIT_DIR) UNITS=1 RTL_FILES="$(RTL_FILES)" \
+	  yosys -q -l build/units/synth.log -c flow/synth.tcl || { grep -E '^ERROR|error:' build/units/synth.log; exit 1; }
+	grep -E "^=== |Number of cells|Chip area" build/units/reports/synth_stat.txt

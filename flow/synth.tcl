@@ -21,8 +21,16 @@ foreach lib [list $flop_lib {*}$logic_libs {*}$macro_libs] {
 }
 
 # RTL
-read_slang --top $top --ignore-assertions {*}$::env(RTL_FILES)
+# UNITS=1 keeps each unit a module of its own, for the cell counts by unit in the plan
+set units [expr {[info exists ::env(UNITS)] && $::env(UNITS)}]
+read_slang --top $top --ignore-assertions {*}[expr {$units ? "--keep-hierarchy" : ""}] {*}$::env(RTL_FILES)
 hierarchy -check -top $top
+if {$units} {
+  foreach unit {lsu_dispatch* lsu_issue_queue* lsu_load_queue* lsu_predictor* lsu_pred_copy* lsu_pred_train*
+                lsu_reg_port* lsu_regs* lsu_sync* lsu_reset_sync*} {
+    setattr -mod -set keep_hierarchy 1 $unit
+  }
+}
 
 # Generic synthesis
 # The Kogge-Stone map gives fast adders. ABC runs once, on the kit's cells, further down.

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Detailed-route markers classed by what they touch, as a count table and a map."""
 import argparse
-import bisect
 import collections
 import math
 import re
@@ -74,11 +73,11 @@ def parse_dump(path):
     dump = {
         "cells": [], "macros": [], "macro_pins": [], "ports": [], "blockages": [],
         "obstructions": [], "power": [], "markers": [], "hits": collections.defaultdict(list),
-        "pins": collections.defaultdict(list),
+        "pins": collections.defaultdict(list), "terms": collections.defaultdict(list),
     }
     fields_wanted = {
         "dbu": 2, "die": 5, "core": 5, "cell": 7, "macro": 6, "macro_pin": 8, "port": 7,
-        "blockage": 5, "obstruction": 6, "power": 8, "marker": 7, "hit": 3, "pin": 9, "end": 2,
+        "blockage": 5, "obstruction": 6, "power": 8, "marker": 7, "hit": 3, "term": 5, "pin": 9, "end": 2,
     }
     ended = None
     with open(path) as text:
@@ -113,6 +112,8 @@ def parse_dump(path):
                     dump["markers"].append((fields[2], tuple(map(int, fields[3:7]))))
                 elif kind == "hit":
                     dump["hits"][int(fields[1])].append(fields[2])
+                elif kind == "term":
+                    dump["terms"][int(fields[1])].append((fields[2], fields[4]))
                 elif kind == "pin":
                     dump["pins"][int(fields[1])].append((fields[2], fields[3], fields[4], tuple(map(int, fields[5:9]))))
                 else:
@@ -183,12 +184,58 @@ def classify(markers, dump):
             marker["class"] = "macro"
         elif ports.near(box, PORT_REACH):
             marker["class"] = "port"
+        # Only M7 and the cuts landing on it can touch the reservation
         elif layer in ("V6", "M7", "V7") and reserved.near(box, 0):
             marker["class"] = "M7 reservation"
         elif layer in ("M1", "V1", "M2", "V2") or cell_source or dump["pins"].get(index):
             marker["class"] = "cell pin access"
         else:
             marker["class"] = "other signal"
+
+
+def places(markers):
+    """Markers of one rule, layer and source set whose boxes touch count as one place. The
+    router reports many end-of-line gaps three times, as the gap and as its two long edges."""
+    groups = collections.defaultdict(list)
+    for marker in markers:
+        groups[(marker["type"], marker["layer"], tuple(sorted(marker["sources"])))].append(marker)
+    for key, group in groups.items():
+        parent = list(range(len(group)))
+
+        def root(item):
+            while parent[item] != item:
+                parent[item] = parent[parent[item]]
+                item = parent[item]
+            return item
+
+        for first in range(len(group)):
+            for second in range(first + 1, len(group)):
+                if distance(group[first]["box"], group[second]["box"]) == 0:
+                    parent[root(first)] = root(second)
+        for item, marker in enumerate(group):
+            marker["place"] = (key, root(item))
+
+
+def owners(markers, dump):
+    """For markers between two signal nets: do both nets reach pins of one nearby cell?"""
+    for index, marker in enumerate(markers):
+        nets = {source.split(":", 1)[1] for source in marker["sources"] if source.startswith("net:")}
+        nets -= {"VDD", "VSS"}
+        if len(nets) != 2:
+            marker["owner"] = None
+            continue
+        cells = collections.defaultdict(set)
+        for inst, net in dump["terms"].get(index, ()):
+            if net in nets:
+                cells[inst].add(net)
+        if any(len(found) == 2 for found in cells.values()):
+            marker["owner"] = "one cell"
+        elif len(set().union(*cells.values())) == 2:
+            marker["owner"] = "two cells"
+        elif cells:
+            marker["owner"] = "one net"
+        else:
+            marker["owner"] = "neither"
 
 
 def merge(intervals):
@@ -217,7 +264,7 @@ def length(intervals):
     return sum(high - low for low, high in intervals)
 
 
-def row_bands(cells, core):
+def row_bands(cells):
     """Row length by where a point sits: near an abutting side edge, near an edge with a gap,
     inside a cell, or away from every cell."""
     rows = collections.defaultdict(list)
@@ -233,12 +280,12 @@ def row_bands(cells, core):
         near_abutting = merge([[x - SITE, x + SITE] for x in abutting])
         near_gapped = subtract(merge([[x - SITE, x + SITE] for x in gapped]), near_abutting)
         inside = subtract(subtract(merge([[box[0], box[2]] for box in boxes]), near_abutting), near_gapped)
-        bands[key] = {"abutting": near_abutting, "gap": near_gapped, "inside": inside, "edges": boxes}
+        bands[key] = {"abutting": near_abutting, "gap": near_gapped, "inside": inside}
     return bands
 
 
 def abutment(markers, dump):
-    bands = row_bands(dump["cells"], dump["core"])
+    bands = row_bands(dump["cells"])
     row_keys = sorted(bands)
     counts = collections.Counter()
     for marker in markers:
@@ -250,7 +297,7 @@ def abutment(markers, dump):
         for key in row_keys:
             if key[0] <= y <= key[1]:
                 for place, intervals in bands[key].items():
-                    if place != "edges" and any(low <= x <= high for low, high in intervals):
+                    if any(low <= x <= high for low, high in intervals):
                         found.add(place)
         place = next((place for place in ("abutting", "gap", "inside") if place in found), "no cell")
         marker["abutment"] = place
@@ -278,10 +325,8 @@ def regions(markers, dump):
         for y in range(core[1] // TILE, (core[3] - 1) // TILE + 1):
             tile = (max(x * TILE, core[0]), max(y * TILE, core[1]),
                     min((x + 1) * TILE, core[2]), min((y + 1) * TILE, core[3]))
-            low = tile[1]
             if tile[3] > band_bottom:
-                above = (tile[0], max(low, band_bottom), tile[2], tile[3])
-                tiles[(x, y, "band")] = ("macro row band", above)
+                tiles[(x, y, "band")] = ("macro row band", (tile[0], max(tile[1], band_bottom), tile[2], tile[3]))
                 tile = (tile[0], tile[1], tile[2], min(tile[3], band_bottom))
             if tile[3] > tile[1]:
                 name = votes[(x, y)].most_common(1)[0][0] if votes[(x, y)] else "no named cells"
@@ -297,16 +342,19 @@ def regions(markers, dump):
         name = tiles[(min(max(x, core[0]), core[2] - 1) // TILE, min(max(y, core[1]), core[3] - 1) // TILE, part)][0]
         marker["region"] = name
         count[name] += 1
-    return count, area, tiles
+    return count, area
 
 
-def table(markers, abut_counts, abut_totals, region_counts, region_area, report_path):
-    lines = [f"Markers of {report_path}, classed by what they touch ({len(markers)} markers)", ""]
+def table(markers, abut_counts, abut_totals, region_counts, region_area, report_path, dump_path):
+    lines = [f"Markers of {report_path}, classed by what they touch ({len(markers)} markers)",
+             f"Written by scripts/route_markers.py with the geometry of {dump_path}", ""]
     by_class = collections.Counter(marker["class"] for marker in markers)
     lines.append(f"{'Class':18s} {'Markers':>8s} {'Share':>7s}")
     for name in CLASSES:
         lines.append(f"{name:18s} {by_class[name]:8d} {100 * by_class[name] / len(markers):6.1f}%")
     lines.append(f"{'total':18s} {len(markers):8d}")
+    lines.append(f"{len({marker['place'] for marker in markers})} places, counting the touching markers "
+                 "of one rule, layer and source set once")
     detail = collections.Counter(marker["detail"] for marker in markers if marker["class"] == "power")
     lines.append(f"power: {detail['supply net']} name VDD or VSS as a source, "
                  f"{detail['near strap or stack']} only lie within 0.1 um of a strap or stack")
@@ -319,6 +367,28 @@ def table(markers, abut_counts, abut_totals, region_counts, region_area, report_
     for name in CLASSES:
         split = collections.Counter(marker["layer"] for marker in markers if marker["class"] == name)
         lines.append(f"{name:18s}" + "".join(f"{split[layer]:6d}" for layer in used))
+    lines.append("")
+
+    lines.append("Markers and places by rule type and layer")
+    lines.append(f"{'Rule type':24s} {'Layer':5s} {'Markers':>8s} {'Places':>7s}")
+    for rule in sorted({marker["type"] for marker in markers}):
+        for layer in used:
+            group = [marker for marker in markers if marker["type"] == rule and marker["layer"] == layer]
+            if group:
+                lines.append(f"{rule:24s} {layer:5s} {len(group):8d} {len({marker['place'] for marker in group}):7d}")
+    lines.append("")
+
+    lines.append("Markers between two signal nets, by the cells within one site whose pins carry the nets "
+                 "(rule and layer with 20 or more)")
+    owner_names = {"one cell": "both on one cell", "two cells": "on two cells", "one net": "one net only",
+                   "neither": "neither"}
+    lines.append(f"{'Rule type':24s} {'Layer':5s}" + "".join(f"{name:>18s}" for name in owner_names.values()))
+    for rule in sorted({marker["type"] for marker in markers}):
+        for layer in used:
+            split = collections.Counter(marker["owner"] for marker in markers
+                                        if marker["type"] == rule and marker["layer"] == layer and marker["owner"])
+            if sum(split.values()) >= 20:
+                lines.append(f"{rule:24s} {layer:5s}" + "".join(f"{split[name]:18d}" for name in owner_names))
     lines.append("")
 
     lines.append("Rule type by layer and class")
@@ -334,15 +404,16 @@ def table(markers, abut_counts, abut_totals, region_counts, region_area, report_
 
     pin_total = sum(abut_counts.values())
     row_total = sum(abut_totals.values())
-    lines.append("Cell pin access markers by their place in the row (centre within one site of a cell side edge)")
-    lines.append(f"{'Place':34s} {'Markers':>8s} {'Share':>7s} {'Row length':>11s} {'Per mm':>8s}")
+    lines.append("Cell pin access markers by where their centre sits in the row, against the share of the "
+                 "row length that cells and the one-site bands beside them cover")
+    lines.append(f"{'Place':34s} {'Markers':>8s} {'Share':>7s} {'Cell rows':>10s} {'Per mm':>8s}")
     names = {"abutting": "side edge with an abutting cell", "gap": "side edge with a gap",
              "inside": "inside a cell, off its side edges", "no cell": "no cell in the row"}
     for place in ("abutting", "gap", "inside", "no cell"):
         share = 100 * abut_counts[place] / pin_total if pin_total else 0.0
         if place in abut_totals:
             rate = abut_counts[place] / (abut_totals[place] / 1e6)
-            lines.append(f"{names[place]:34s} {abut_counts[place]:8d} {share:6.1f}% {100 * abut_totals[place] / row_total:10.1f}% {rate:8.1f}")
+            lines.append(f"{names[place]:34s} {abut_counts[place]:8d} {share:6.1f}% {100 * abut_totals[place] / row_total:9.1f}% {rate:8.1f}")
         else:
             lines.append(f"{names[place]:34s} {abut_counts[place]:8d} {share:6.1f}%")
     lines.append("")
@@ -363,11 +434,12 @@ def picture(markers, dump, path, width):
     top = layout.create_cell("markers")
     die = db.Box(*dump["die"])
     legend_height = 9000
-    order = ["frame", "channel", "strap", "macro"] + ["other signal", "cell pin access", "power", "macro",
-                                                     "port", "M7 reservation"]
-    layers = {name: layout.layer(number + 1, 0) for number, name in enumerate(order[:4])}
-    layers.update({"class " + name: layout.layer(number + 20, 0) for number, name in enumerate(order[4:])})
-    layers["text"] = layout.layer(40, 0)
+
+    # Drawing order, with the rare classes on top
+    drawn = ["channel", "strap", "macro", "frame"]
+    drawn += ["class " + name for name in ("other signal", "cell pin access", "power", "macro", "port", "M7 reservation")]
+    drawn += ["text"]
+    layers = {name: layout.layer(number + 1, 0) for number, name in enumerate(drawn)}
 
     outline = db.Region(die) - db.Region(die).sized(-300)
     top.shapes(layers["frame"]).insert(outline)
@@ -391,26 +463,26 @@ def picture(markers, dump, path, width):
     x = die.left + 1000
     y = die.bottom - legend_height + 2000
     for name in CLASSES:
-        top.shapes(layers["class " + name]).insert(db.Box(x, y, x + 2500, y + 2500))
-        text = generator.text(f"{name} {counts[name]}", layout.dbu, 4.0).moved(x + 3500, y)
+        top.shapes(layers["class " + name]).insert(db.Box(x, y, x + 2000, y + 2000))
+        text = generator.text(f"{name} {counts[name]}", layout.dbu, 3.0).moved(x + 2800, y)
         top.shapes(layers["text"]).insert(text)
-        x += 3500 + text.bbox().width() + 5000
+        x += 2800 + text.bbox().width() + 3500
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     index = view.show_layout(layout, False)
     styles = {"frame": (0x000000, 0x000000), "channel": (0xeeeeee, 0xeeeeee), "strap": (0xc8d8f0, 0xc8d8f0),
-              "macro": (0x909090, 0x909090), "text": (0x000000, 0x000000)}
+              "macro": (0xb0b0b0, 0xb0b0b0), "text": (0x000000, 0x000000)}
     styles.update({"class " + name: (COLOURS[name], COLOURS[name]) for name in CLASSES})
-    for name in ["channel", "strap", "macro", "frame"] + ["class " + name for name in order[4:]] + ["text"]:
+    for name in drawn:
         node = lay.LayerPropertiesNode()
         node.source = f"{layout.get_info(layers[name]).layer}/0@{index + 1}"
         node.fill_color, node.frame_color = styles[name]
         node.dither_pattern = 0
         view.insert_layer(view.end_layers(), node)
     view.max_hier()
-    area = db.DBox(die.left * 0.001, (die.bottom - legend_height) * 0.001, die.right * 0.001, die.top * 0.001)
+    area = db.DBox(die.left * 0.001 - 1, (die.bottom - legend_height) * 0.001, die.right * 0.001 + 1, die.top * 0.001 + 1)
     height = int(width * area.height() / area.width())
     view.zoom_box(area)
     view.save_image_with_options(path, width, height, 0, 1, 0, area, False)
@@ -437,9 +509,11 @@ def main():
             sys.exit(f"route_markers: marker {index} differs between the report and the dump, so the dump is stale")
 
     classify(markers, dump)
+    places(markers)
+    owners(markers, dump)
     abut_counts, abut_totals = abutment(markers, dump)
-    region_counts, region_area, _ = regions(markers, dump)
-    text = table(markers, abut_counts, abut_totals, region_counts, region_area, args.report)
+    region_counts, region_area = regions(markers, dump)
+    text = table(markers, abut_counts, abut_totals, region_counts, region_area, args.report, args.dump)
     if args.table:
         with open(args.table, "w") as out:
             out.write(text)

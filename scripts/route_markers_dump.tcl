@@ -104,7 +104,7 @@ foreach name {VDD VSS} {
   }
 }
 
-# Markers with the cells within one site of them and the pin shapes they touch
+# Markers with the cells within one site of them, their nets and the pin shapes they touch
 set site 54
 set report [open $::env(REPORT)]
 set index 0
@@ -136,6 +136,10 @@ while {[gets $report line] >= 0} {
         foreach iterm [$inst getITerms] {
           if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
             continue
+          }
+          set net [$iterm getNet]
+          if {$net ne "NULL"} {
+            puts $out "term $index [$inst getName] [[$iterm getMTerm] getName] [$net getName]"
           }
           foreach shape [$iterm getGeometries] {
             lassign $shape pin_layer rect
