@@ -3,8 +3,8 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 export TERM := dumb
 THREADS ?= 8
-# Last iteration of the detailed router (-droute_end_iter); what is left stands in its marker report
-DRT_PASSES ?= 1
+# Last iteration of the detailed router (-droute_end_iter) for trials; empty routes to convergence
+DRT_PASSES ?=
 PYTHON := /usr/bin/python3
 PYTHON_EXE ?= /opt/eda/bin/python3
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -17,6 +17,9 @@ include flow/flow.mk
 SIGNOFF_CONFIG := signoff/lopper_lsu.toml
 PNR_ENV = KIT_DIR=$(KIT_DIR) OUT=$(BUILD_DIR) NETLIST=$(BUILD_DIR)/synth.v SDC=$(SDC_FILES) \
   PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DRT_PASSES=$(DRT_PASSES)
+
+# Elapsed time and peak memory of every stage, appended to one file a build
+stage_timer = /usr/bin/time -a -o $(BUILD_DIR)/logs/stage_times.txt -f "$(1) $(THREADS) threads %e s %M kB"
 
 # A stage runs again when the content of its inputs changes, not their dates.
 # Each stage keeps a checksum file that is rewritten only when the sums differ.
@@ -57,7 +60,7 @@ $(BUILD_DIR)/stamps/gds.sum: $(BUILD_DIR)/final.def flow/gds.sh FORCE
 floorplan: $(BUILD_DIR)/floorplan.odb
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/stamps/floorplan.sum
 	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
-	$(PNR_ENV) openroad -exit -no_init -threads $(THREADS) flow/floorplan.tcl > $(BUILD_DIR)/logs/floorplan.log 2>&1 \
+	$(PNR_ENV) $(call stage_timer,floorplan) openroad -exit -no_init -threads $(THREADS) flow/floorplan.tcl > $(BUILD_DIR)/logs/floorplan.log 2>&1 \
 	  || { tail -n 20 $(BUILD_DIR)/logs/floorplan.log; exit 1; }
 	grep '^floorplan:' $(BUILD_DIR)/logs/floorplan.log
 	@! grep -E 'WARNING STA-[0-9]+\].* not found|no valid objects' $(BUILD_DIR)/logs/floorplan.log \
@@ -65,18 +68,18 @@ $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/stamps/floorplan.sum
 
 pdn: $(BUILD_DIR)/pdn.odb
 $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/stamps/pdn.sum
-	$(PNR_ENV) openroad -exit -no_init -threads $(THREADS) flow/pdn.tcl > $(BUILD_DIR)/logs/pdn.log 2>&1 \
+	$(PNR_ENV) $(call stage_timer,pdn) openroad -exit -no_init -threads $(THREADS) flow/pdn.tcl > $(BUILD_DIR)/logs/pdn.log 2>&1 \
 	  || { tail -n 20 $(BUILD_DIR)/logs/pdn.log; exit 1; }
 
 place: $(BUILD_DIR)/placed.odb
 $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/stamps/place.sum
-	$(PNR_ENV) openroad -exit -no_init -threads $(THREADS) flow/place.tcl > $(BUILD_DIR)/logs/place.log 2>&1 \
+	$(PNR_ENV) $(call stage_timer,place) openroad -exit -no_init -threads $(THREADS) flow/place.tcl > $(BUILD_DIR)/logs/place.log 2>&1 \
 	  || { tail -n 30 $(BUILD_DIR)/logs/place.log; exit 1; }
 	grep -E '^(worst slack|tns)' $(BUILD_DIR)/logs/place.log
 
 # Clock tree, hold repair, routing, finish and GDS
 define openroad_stage
-	$(PNR_ENV) openroad -exit -no_init -threads $(THREADS) flow/$(1).tcl > $(BUILD_DIR)/logs/$(1).log 2>&1 \
+	$(PNR_ENV) $(call stage_timer,$(1)) openroad -exit -no_init -threads $(THREADS) flow/$(1).tcl > $(BUILD_DIR)/logs/$(1).log 2>&1 \
 	  || { tail -n 30 $(BUILD_DIR)/logs/$(1).log; exit 1; }
 	grep -E '^(worst slack|tns)' $(BUILD_DIR)/logs/$(1).log | tail -n 3
 endef

@@ -32,6 +32,15 @@ if {$units} {
   }
 }
 
+# Registers as written
+# Every array word gets its own flops, because memory_share would pack the words of an array into
+# one wide word named after the first (the flop named hit_q[0][5] held hit_q[1][5]). Flops are also
+# kept from merging until they are mapped, because a merged flop leaves the other register without
+# a partner in the comparison with the RTL (free_q[4:0] went into iq_free).
+yosys proc
+memory -nowiden
+setattr -set keep 1 {t:$*dff*}
+
 # Generic synthesis
 # The Kogge-Stone map gives fast adders. ABC runs once, on the kit's cells, further down.
 synth -top $top -flatten -noabc -extra-map +/choices/kogge-stone.v
@@ -50,6 +59,7 @@ foreach pattern $flop_dont_use {
   lappend dont_use_args -dont_use $pattern
 }
 dfflibmap -liberty $flop_lib {*}$dont_use_args
+setattr -unset keep t:DFF*
 opt
 
 # Logic
