@@ -57,10 +57,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Macro taps
-# Each pair of macros that faces one channel gets a BUFx8 at the channel's south end. Its input
-# taps the ungated clk tree net whose arrival is nearest to 60 ps ahead of the registers' mean
-# less the buffer, so the read cycle from the macro keeps some of the early clock it had on the
-# macro tree, and the macros' address pins still meet their hold.
+# Each macro gets a BUFx16f below its channel's south end, since a driver for two macros left
+# their clock pins, at the top of the channel, at about 160 ps of slew at TT. Its input taps
+# the ungated clk tree net whose arrival brings the macro's pin to the registers' mean: the
+# address paths into the macros had 58 ps and the read paths out of them 22.9 ps at SS in run
+# R09, so neither can give up a skew. The tap is picked from the nets within 60 um, measured
+# with the buffer in place, and picked once more with the error taken out.
 proc clock_arrival {pin} {
   set value [get_property [get_pins $pin] arrival_max_rise]
   if {![string is double -strict $value]} {
@@ -85,6 +87,20 @@ proc from_clock_port {net} {
   return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
 }
 
+proc nearest_tap {taps x y target} {
+  set best ""
+  foreach tap $taps {
+    lassign $tap net arrival tap_x tap_y
+    if {abs($tap_x - $x) + abs($tap_y - $y) > 60 * [[ord::get_db_block] getDefUnits]} {
+      continue
+    }
+    if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+      set best $tap
+    }
+  }
+  return $best
+}
+
 set dbu [$block getDefUnits]
 set register_total 0.0
 set register_count 0
@@ -92,13 +108,11 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
   set register_total [expr {$register_total + [clock_arrival [get_full_name $pin]]}]
   incr register_count
 }
-set register_mean [expr {$register_total / $register_count}]
-set target [expr {$register_mean - 60.0 - 25.0}]
+set target [expr {$register_total / $register_count}]
 
 set taps {}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match BUF* $master]} {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
     continue
   }
   set net [[$inst getFirstOutput] getNet]
@@ -108,50 +122,54 @@ foreach inst [$block getInsts] {
   set output [string map {\\ {}} "[$inst getName]/[[[$inst getFirstOutput] getMTerm] getName]"]
   lappend taps [list $net [clock_arrival $output] {*}[$inst getLocation]]
 }
-puts "cts: register mean arrival [format %.1f $register_mean] ps, macro tap target [format %.1f $target] ps, [llength $taps] candidate nets"
+puts "cts: register mean arrival [format %.1f $target] ps, [llength $taps] candidate nets"
 
-set pairs [dict create]
+# Buffers at the channel mouths, on a first guess of 90 ps from tap to pin
+set macro_buffers {}
 foreach pin $macro_clock_pins {
-  set inst [$pin getInst]
-  regexp {copy\\?\[(\d)\\?\].*bank\\?\[(\d)\\?\]} [$inst getName] -> copy bank
-  dict lappend pairs "$copy [expr {$bank / 2}]" $pin
-}
-foreach key [lsort [dict keys $pairs]] {
-  lassign $key copy pair
-  set pins [dict get $pairs $key]
-  set boxes [lsort -integer -index 0 [lmap pin $pins {
-    set box [[$pin getInst] getBBox]
-    list [$box xMin] [$box xMax] [$box yMin]
-  }]]
-  set x [expr {([lindex $boxes 0 1] + [lindex $boxes 1 0]) / 2}]
-  set y [expr {min([lindex $boxes 0 2], [lindex $boxes 1 2]) - 3 * $dbu}]
-
-  # Nearest in arrival among the nets within 60 um of the channel's mouth
-  set best ""
-  foreach tap $taps {
-    lassign $tap net arrival tap_x tap_y
-    if {abs($tap_x - $x) + abs($tap_y - $y) > 60 * $dbu} {
-      continue
-    }
-    if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
-      set best $tap
-    }
+  set macro [$pin getInst]
+  set box [$macro getBBox]
+  set channel_side [expr {[$macro getOrient] eq "MY" ? [$box xMax] + 1 * $dbu : [$box xMin] - 1 * $dbu}]
+  set x $channel_side
+  set y [expr {[$box yMin] - 3 * $dbu}]
+  set name [string map {\\ {} . _ [ _ ] {}} [$macro getName]]
+  set tap [nearest_tap $taps $x $y [expr {$target - 90.0}]]
+  if {$tap eq ""} {
+    error "cts: no clk tree net within 60 um of [$macro getName]"
   }
-  if {$best eq ""} {
-    error "cts: no clk tree net within 60 um of macros $copy.$pair"
-  }
-  set net [odb::dbNet_create $block macro_clock_${copy}_$pair]
+  set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] macro_clock_buffer_${copy}_$pair]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] ${name}_clock_buffer]
   $buffer setLocation [expr {round($x)}] [expr {round($y)}]
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [lindex $best 0]
+  [$buffer findITerm A] connect [lindex $tap 0]
   [$buffer findITerm Y] connect $net
-  foreach pin $pins {
-    $pin connect $net
-  }
-  puts [format "cts: macros of copy %d pair %d on %s (%.1f ps)" $copy $pair [[lindex $best 0] getName] [lindex $best 1]]
+  $pin connect $net
+  lappend macro_buffers [list $pin $buffer $x $y $tap]
 }
+global_connect
+detailed_placement -max_displacement {100 80}
+estimate_parasitics -placement
+
+# Second pick, with each macro's error against the mean taken out of its tap's target
+set second {}
+foreach entry $macro_buffers {
+  lassign $entry pin buffer x y tap
+  set pin_name [string map {\\ {}} "[[$pin getInst] getName]/clk"]
+  set error [expr {[clock_arrival $pin_name] - $target}]
+  set better [nearest_tap $taps $x $y [expr {[lindex $tap 1] - $error}]]
+  if {[lindex $better 0] ne [lindex $tap 0]} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [lindex $better 0]
+  }
+  lappend second $pin_name
+}
+estimate_parasitics -placement
+foreach pin_name $second {
+  puts [format "cts: %s at %.1f ps, %+.1f ps from the register mean" $pin_name [clock_arrival $pin_name] \
+    [expr {[clock_arrival $pin_name] - $target}]]
+}
+
 global_connect
 detailed_placement -max_displacement {100 80}
 estimate_parasitics -placement
