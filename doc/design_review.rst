@@ -151,3 +151,112 @@ through it. Each held for the plan as it stood, and each is now covered.
        Stated in the plan and the interface specification.
      - ``+test=regport`` (write cut by a core reset, short core resets
        around a read acknowledge)
+
+Power grid and clock structure of run R10
+-----------------------------------------
+
+The grid and clock changes made for run R10 got the same review. The cases
+were worked on run R09's databases (placement, clock tree and grid) with the
+R10 scripts' rules applied in a scratch session, and on R10's own floorplan
+and grid. Timing figures come from placement estimates and the typical-only
+SRAM view, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 31 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - None found. With R09's placement, the R10 grid drops 10.5 mV on VDD
+       and 9.9 mV on VSS in the flow's estimate at 1.2 mW a macro. Sign-off
+       as configured takes 3.48 mW a macro (55.7 of 71.8 mW in R09's power
+       check), and at that figure the same estimate gives 11.5 and 11.9 mV
+       (1.82% and 1.89% against 2%), at bank 3 of copies 1 and 2. On R09's
+       grid the estimate at 3.48 mW read 21.3 mV on VDD where sign-off read
+       12.9 mV, and the new grid cuts the macro drop to 0.55 of R09's at
+       either macro power.
+     - none
+     - No change, because the grid holds at both macro powers. We recommend
+       that the estimate take sign-off's macro power, and that the difference
+       between sign-off's 3.48 mW and the specification's 1.2 mW a macro be
+       written down, so that the two figures can be compared.
+     - Run R10: ``make ir-estimate`` and the sign-off ir check on both rails
+   * - G2
+     - In R10's grid all 16,476 M3 pads of the M2 to M5 stacks are centred on
+       M3 tracks, and the nearest M7 pad of an M5 to M8 stack is 87 nm from a
+       reserved track (the rule is 40 nm). 1,149 of 3,445 M7 tracks are
+       reserved. Beside each strap pair, though, 8 to 10 tracks pass
+       unreserved, and at track 1,545 the tracks so far are 2.33 short of a
+       third, where the floorplan script's comment says every prefix keeps
+       a third. The doubled M8 straps also double the stacks' 288 nm M6 pads,
+       so the M6 tracks cut every 5.4 um rise from 196 to 384 of 2,312 (8.5%
+       to 16.6%). R09's global route used 44.3% of M6.
+     - minor
+     - No change to the grid. The comment should say that the reservation
+       reaches a third over the block and catches up after each strap pair.
+     - Run R10: ``make check-floorplan``, M6 usage and overflow at global
+       route
+   * - C1
+     - The BUFx8 stage is allowed 25 ps but takes far more. With the tap rule
+       applied to R09's clock tree at SS, the taps arrive at 447 to 474 ps
+       against a target of 451 ps, and the macro clock pins at 564 to 591 ps,
+       29 to 55 ps after the register mean of 536 ps instead of 60 ps before
+       it. The buffer takes 35 to 45 ps and its wire 67 to 74 ps, because the
+       macro's clk pin is at its top edge (41.4 um up) while the buffer stands
+       at the channel's south end, with two 25 fF pins to drive. At FF the
+       macros are 42 to 61 ps after the mean of 305 ps, and 622 macro input
+       pins miss hold before repair, worst -94.4 ps
+       (copy 1 bank 3, ``wd_in[26]``). At SS the read path to
+       ``parity_count[1]`` keeps +18.7 ps only because its capture flop is
+       early.
+     - serious
+     - Fixed for R10 (commit 2fa6651). Each macro's clock pin is measured
+       with its buffer in place and the tap is picked again with the error
+       taken out. The target is now the register mean itself, because R09's
+       address paths into the macros (58 ps) had no skew to give either.
+     - Run R10: tap per pair in the clock tree log, clock report (macros
+       against the register mean), hold buffer count, sign-off hold at FF and
+       setup at SS
+   * - C2
+     - In the same case the macro clk pins see 161 to 163 ps of slew at TT
+       (177 ps at SS) against the 60 ps clock pin limit, since one BUFx8
+       drives two 25 fF pins over about 47 um. R09's sign-off slew item
+       counted 7,372 pins, the tree's 7,388 clock pins less the 16 macros, so
+       sign-off may not show it. The electrical limit of 320 ps is met.
+     - moderate
+     - In part, for R10 (commit 2fa6651): one ``BUFx16f`` per macro at its
+       channel's mouth. The channel has no rows, so no driver can stand
+       beside the pin. R10's figure decides whether the wire needs a wider
+       rule.
+     - Run R10: clock report (macro clk slew at TT), sign-off clocks and
+       electrical at TT
+   * - C3
+     - The rule takes the nearest arrival however far it is from the target,
+       and reports no error. At copy 0 pair 0 (mouth at x = 12.2 um) only 18
+       tree nets lie within 60 um in R09's tree. Without R09's own macro leaf,
+       which R10 will not have, the nearest is at 496.7 ps, 45 ps after the
+       target of 451.2 ps, on top of the error of C1. Four pairs (copies 2
+       and 3) also share one tap net, ``delaynet_13_clk``, with buffer inputs
+       spread over 68 um.
+     - moderate
+     - In part, for R10 (commit 2fa6651): the clock tree log prints every
+       macro's arrival and its error against the register mean after the
+       second pick. The stage does not stop on a large error, and the clock
+       report judges it.
+     - Run R10: tap per pair in the clock tree log, clock report
+   * - C4
+     - None found. The walk from a buffer stops at any cell that is not a
+       buffer, so nets below the 109 clock gates are never taken, and
+       ``reg_clk`` nets fail the port name test. In R09's tree every pair had
+       18 to 181 candidates within 60 um, so the script did not stop. The
+       input buffers are inserted before the SDC is read again, so port
+       budgets count from a mean that includes them, in shift as in func.
+       ``reg_clk`` enters at y = 73.4 um, below the macro row, so its buffer
+       is placed beside the pin.
+     - none
+     - No change.
+     - Run R10: sign-off port skew in both modes at every corner

@@ -379,32 +379,32 @@ cells at synthesis, 16 of them macros, and 65,644 placed standard cells, 31%
 over the estimate. The flops came out close to it, and the other cells did
 not.
 
-The split by unit comes from a synthesis of the same RTL with the settings of
-the flow's synthesis script, in which each unit is kept as a module of its own
-(``read_slang --keep-hierarchy`` and ``keep_hierarchy`` on the unit modules).
-Flops are counted before the scan swap. Clock gates and buffers count as other
-cells, and the macros are left out. Area is the Liberty area at synthesis.
+The split by unit comes from ``make synth-units``, the flow's synthesis script
+with each unit kept as a module of its own, on the RTL of the freeze with the
+synthesis script of commit ccaeb0f. Flops are counted before the scan swap.
+Clock gates and buffers count as other cells, and the macros are left out.
+Area is the Liberty area at synthesis.
 
 =======================================================  =====  ===========  ==========
 Unit                                                     Flops  Other cells  Area (um2)
 =======================================================  =====  ===========  ==========
-Issue queue, with wait and age matrices and pickers      2,963  33,335       4,506
-Load queue, 32 entries with the store search             3,133  17,759       3,019
-Predictor copies, four, with bank muxes and tag compare  220    2,704        323
-Prediction pipeline, target ages and lookup counts       316    1,222        209
-Training engine and sweep                                125    577          96
-Register port and counters, with synchronisers           488    1,822        321
-Top-level capture and reset synchronisers                211    399          94
-Sum of the units                                         7,456  57,818       8,568
-Flat synthesis, run R09                                  7,372  55,500       8,305
-Flat less the sum                                        -84    -2,318       -263
+Issue queue, with wait and age matrices and pickers      2,968  32,847       4,473
+Load queue, 32 entries with the store search             3,137  18,215       3,061
+Predictor copies, four, with bank muxes and tag compare  220    2,720        322
+Prediction pipeline, target ages and lookup counts       316    1,232        207
+Training engine and sweep                                125    603          98
+Register port and counters, with synchronisers           488    1,843        323
+Top-level capture and reset synchronisers                211    401          94
+Sum of the units                                         7,465  57,861       8,579
+Flat synthesis of the same commit                        7,421  55,172       8,308
+Flat less the sum                                        -44    -2,689       -272
 =======================================================  =====  ===========  ==========
 
-Both runs add the 16 macros (5,504 um2 in Liberty), so the flat run has 62,888
-cells and 13,809 um2. The flat synthesis is 2,402 cells (3.7%) and 263 um2
+Both add the 16 macros (5,503 um2 in Liberty), so the flat netlist has 62,609
+cells and 13,811 um2. The flat synthesis is 2,733 cells (4.2%) and 272 um2
 smaller than the sum of the units, because it optimises across the unit ports,
-which the synthesis by unit cannot do. It has 84 fewer flops and 238 fewer
-buffers. We have not traced the rest of the difference cell by cell.
+which the synthesis by unit cannot do. We have not traced the difference cell
+by cell.
 
 Placement adds 2,772 cells to the 62,872 standard cells of the netlist in run
 R09: 696 port buffers, 1,999 buffers from design repair (slew, capacitance and
