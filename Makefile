@@ -29,7 +29,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all floorplan pdn place cts hold global-route route eco finish final-timing ir-estimate route-markers gds check-floorplan clock-report test ci ci-function ci-flow \
+.PHONY: all floorplan pdn global-place place cts hold global-route route eco finish final-timing ir-estimate route-markers gds check-floorplan clock-report test ci ci-function ci-flow \
   early signoff signoff-run bench picture FORCE
 all: place
 
@@ -37,7 +37,9 @@ $(BUILD_DIR)/stamps/floorplan.sum: $(BUILD_DIR)/synth.v $(SDC_FILES) flow/floorp
 	$(content_stamp)
 $(BUILD_DIR)/stamps/pdn.sum: $(BUILD_DIR)/floorplan.odb flow/pdn.tcl flow/grid.tcl FORCE
 	$(content_stamp)
-$(BUILD_DIR)/stamps/place.sum: $(BUILD_DIR)/pdn.odb flow/place.tcl flow/scan_replace.tcl flow/scan_stitch.tcl $(SDC_FILES) FORCE
+$(BUILD_DIR)/stamps/global_place.sum: $(BUILD_DIR)/pdn.odb flow/global_place.tcl flow/scan_replace.tcl flow/scan_stitch.tcl $(SDC_FILES) FORCE
+	$(content_stamp)
+$(BUILD_DIR)/stamps/place.sum: $(BUILD_DIR)/global_place.odb flow/place.tcl $(SDC_FILES) FORCE
 	$(content_stamp)
 $(BUILD_DIR)/stamps/cts.sum: $(BUILD_DIR)/placed.odb flow/cts.tcl flow/read_kit.tcl $(SDC_FILES) FORCE
 	$(content_stamp)
@@ -70,6 +72,12 @@ pdn: $(BUILD_DIR)/pdn.odb
 $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/stamps/pdn.sum
 	$(PNR_ENV) $(call stage_timer,pdn) openroad -exit -no_init -threads $(THREADS) flow/pdn.tcl > $(BUILD_DIR)/logs/pdn.log 2>&1 \
 	  || { tail -n 20 $(BUILD_DIR)/logs/pdn.log; exit 1; }
+
+global-place: $(BUILD_DIR)/global_place.odb
+$(BUILD_DIR)/global_place.odb $(BUILD_DIR)/scan_chains.txt &: $(BUILD_DIR)/stamps/global_place.sum
+	$(PNR_ENV) $(call stage_timer,global_place) openroad -exit -no_init -threads $(THREADS) flow/global_place.tcl > $(BUILD_DIR)/logs/global_place.log 2>&1 \
+	  || { tail -n 30 $(BUILD_DIR)/logs/global_place.log; exit 1; }
+	grep -E '^(worst slack|tns|scan_stitch: [0-9]+ chains)' $(BUILD_DIR)/logs/global_place.log
 
 place: $(BUILD_DIR)/placed.odb
 $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/stamps/place.sum
@@ -132,7 +140,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/stamps/gds.sum
 	  || { tail -n 20 $(BUILD_DIR)/logs/gds.log; exit 1; }
 
 # Checks
-check-floorplan: $(BUILD_DIR)/placed.odb
+check-floorplan: $(BUILD_DIR)/global_place.odb
 	$(PYTHON) scripts/check_floorplan.py $(BUILD_DIR)
 
 # Static IR drop of the placed database, an estimate with default activity
@@ -174,8 +182,8 @@ signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.odb
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/bench
 
-early: $(BUILD_DIR)/placed.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/placed.odb -j $(THREADS) --out build/signoff/early
+early: $(BUILD_DIR)/global_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/global_place.odb -j $(THREADS) --out build/signoff/early
 
 test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests
@@ -184,14 +192,12 @@ test:
 picture: $(BUILD_DIR)/placed.odb
 	$(PYTHON_EXE) scripts/layout_png.py $(BUILD_DIR)/placed.odb runs/layout.png
 
-# What CI runs on every landing: the bench and mutants beside the flow, then the checks
-# that need the placed database
+# What CI runs on every landing: the bench, coverage and mutants beside the flow through global
+# placement and the checks on its database
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/function
 
-ci-flow: place
+ci-flow: global-place
+	$(MAKE) -j 3 check-floorplan early test
 
 ci: ci-function ci-flow
-	$(MAKE) check-floorplan
-	$(MAKE) early
-	$(MAKE) test

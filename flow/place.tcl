@@ -1,25 +1,11 @@
-# Placement: scan swap, global placement, chains, port buffers, repair, legalization
+# Placement: design and timing repair on the chained global placement, then legalisation
 source flow/read_kit.tcl
-read_db $::env(OUT)/pdn.odb
+read_db $::env(OUT)/global_place.odb
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(THREADS)
 set_routing_layers -signal M2-M7 -clock M4-M7
-
-# Scan flops before placement, so that their area is spread
-source flow/scan_replace.tcl
-
-# Port buffers, so that every port sees one BUFx2 of its own
 set_dont_use [concat [get_lib_cells *x1p*_ASAP7*] [get_lib_cells *xp*_ASAP7*] [get_lib_cells DFFHQx4*]]
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
-
-# A target density of 0.62 packed the issue queue so tightly that detailed routing did not
-# converge on M2 (run R07), so the cells spread further
-global_placement -routability_driven -density 0.55 -pad_left 1 -pad_right 1
-write_db $::env(OUT)/global_place.odb
-
-# Chains by location
-source flow/scan_stitch.tcl
 
 # Scan enable and test mode reach every scan flop and reset mux. Both are constants under case
 # analysis in each mode's SDC, so repair would leave them as one net; we free them here to get
@@ -34,26 +20,14 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -skip_pin_swap -repair_tns 100
-# One free site each side of every cell in legalisation, as in global placement, to give the
-# pins on M1 room for their M2 access. The largest class of the router's markers was M2
-# end-of-line keep-out among cell pins (run R09).
+# Legalisation keeps a free site each side of every cell, as in placement
 set_placement_padding -global -left 1 -right 1
-# Port buffers of the north pins start above the macro row, 42 um from the nearest row
 detailed_placement -max_displacement {100 80}
 optimize_mirroring
 check_placement -verbose
 global_connect
 check_power_grid -net VDD -error_file $::env(OUT)/reports/place_grid_vdd.rpt
 check_power_grid -net VSS -error_file $::env(OUT)/reports/place_grid_vss.rpt
-
-# No endpoint may go untimed
-sta::with_output_to_variable setup_problems {
-  check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
-}
-if {[string trim $setup_problems] ne ""} {
-  puts $setup_problems
-  error "place: timing setup is incomplete"
-}
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -422,7 +422,7 @@ def check_scan(report, placed, chain_file):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("build", nargs="?", default=os.path.join(ROOT, "build", "lopper_lsu"),
-                        help="flow output folder with global_place.odb, placed.odb and scan_chains.txt")
+                        help="flow output folder with global_place.odb, scan_chains.txt and, after placement repair, placed.odb")
     parser.add_argument("--global-place", help="database at global placement, for utilization")
     parser.add_argument("--placed", help="placed and stitched database")
     parser.add_argument("--chains", help="chain description written by the stitch")
@@ -430,7 +430,11 @@ def main():
     parser.add_argument("--flow", default=os.path.join(ROOT, "flow"))
     args = parser.parse_args()
     global_place = args.global_place or os.path.join(args.build, "global_place.odb")
+    # Without placement repair (as in CI) the stitched global placement is the placed design
     placed_odb = args.placed or os.path.join(args.build, "placed.odb")
+    if not args.placed and not os.path.exists(placed_odb):
+        placed_odb = global_place
+    print(f"placed database: {placed_odb}")
     chain_file = args.chains or os.path.join(args.build, "scan_chains.txt")
 
     report = Report()

@@ -10,7 +10,9 @@ import pytest
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHECK = os.path.join(ROOT, "scripts", "check_floorplan.py")
 BUILD = os.environ.get("CHECK_BUILD", os.path.join(ROOT, "build", "lopper_lsu"))
-INPUTS = ("global_place.odb", "placed.odb", "scan_chains.txt")
+INPUTS = ("global_place.odb", "scan_chains.txt")
+# The check takes placed.odb when placement repair has run, else the stitched global placement
+PLACED = "placed.odb" if os.path.isfile(os.path.join(BUILD, "placed.odb")) else "global_place.odb"
 
 # Copy 0 bank 0 is mirrored to face its channel. R0 on the same footprint turns its pins away.
 # Only the macro is turned, not the flops that share its copy and bank in their names.
@@ -56,7 +58,7 @@ def test_turned_macro_and_wrong_chain_file_fail(tmp_path):
     # One macro turned
     script = tmp_path / "turn.tcl"
     script.write_text(TURN_MACRO)
-    env = dict(os.environ, GOOD_ODB=os.path.join(BUILD, "placed.odb"), BAD_ODB=str(tmp_path / "placed.odb"))
+    env = dict(os.environ, GOOD_ODB=os.path.join(BUILD, PLACED), BAD_ODB=str(tmp_path / "placed.odb"))
     turned = subprocess.run(["openroad", "-no_init", "-exit", str(script)], cwd=ROOT, env=env,
                             capture_output=True, text=True, timeout=600)
     assert turned.returncode == 0 and turned.stdout.count("turned ") == 1, turned.stdout[-2000:]
