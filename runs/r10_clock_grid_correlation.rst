@@ -1,0 +1,107 @@
+R10: timing correlation, clock tree from the sinks, grid on the track grid
+=========================================================================
+
+R10 takes the frozen RTL of commit 7a6d045 through the flow with the changes that R09's
+reports called for. It ran stage by stage in a second checkout: synthesis to global routing
+with ``THREADS=6`` at commit 2fa6651, then detailed routing with ``THREADS=12``. Placement
+and everything after it use the synthesis of commit ccaeb0f, which keeps registers as
+written. This record covers the stages up to detailed routing and the trials run beside
+them. Slack on placement and global-route estimates rests on the typical-only SRAM view, so
+it is an estimate.
+
+Timing correlation
+------------------
+
+On R09's final database the finish stage had reported +124.7 ps of setup at SS where the
+sign-off read -80.0 ps. The stage extracted with OpenRCX and wrote the SPEF but never read it
+back, so its timer ran without wire parasitics. With the SPEF read (``make final-timing``,
+one corner a session, ``flow/corner_timing.tcl``) the flow gives exactly the sign-off's
+figures::
+
+    mode   corner  check   flow (ps)   sign-off (ps)
+    func   SS      setup   -80.0       -80.0     (TNS -2,105.1 both)
+    func   FF      hold    -1.9        -1.9
+    shift  FF      hold    -1.9        -1.9
+
+The ECO stage reads the same extraction at both corners and starts from the same figures
+(-80.0 ps, -1.9 ps, 443 slew and capacitance violations, against 443 in the sign-off run).
+
+The global-route estimate is optimistic against extraction. On R09's worst path it read
++2.7 ps where the extraction reads -80.0 ps: the data path's wires are 10 to 30% heavier
+extracted, and the clock paths about 27 ps shorter, which partly cancels
+(reports/r09_correlation.txt). The repair stages before routing therefore aim short, and
+the post-route ECO stage repairs on the extraction.
+
+Changes
+-------
+
+======================================  ===============================================
+Change                                  Reason in R09's reports
+======================================  ===============================================
+Outline fixed in the floorplan script   The outline joined the limits at RTL freeze
+M8 straps at 5.4 um (was 10.8)          Macros crossed by one M5 pair of each net dropped
+                                        12.9 mV against 7.1 mV for two (sign-off 2.04%
+                                        and 2.09%); flow estimate 2.05% to 1.66%
+M5 pairs at offset 0.297, spacing       The stacks' 90 nm M3 pads stood 3 and 15 nm off
+0.096 um (was 0.300 and 0.072)          the M3 tracks: 640 M3 spacing markers at them
+One free site each side in every        Cell pin access was 58% of the markers
+legalisation
+Macro clock pins off the net during     The builder put macros and clock gates on one
+the build, one BUFx16f per macro on a   tree split from the register tree at the port,
+measured tap; BUFx16f at the clock      with no common clock path and 26 ps of port delay
+ports                                   that no pin could credit
+Scan port buffers after stitching       scan_in[7] met its flop with no buffer
+Synthesis keeps registers as written    rtl check: 512 next states differ, 95 registers
+                                        without a partner (memory packing and merged
+                                        registers)
+ECO stage after routing                 No repair ran on extracted wires
+======================================  ===============================================
+
+The grid and clock changes were reviewed (doc/design_review.rst, G1, G2, C1 to C4). The
+review showed that a tap rule with a fixed allowance for the macro buffer left the macros
+29 to 55 ps late and one buffer for two macros gave 160 ps of clock slew, so the stage now
+measures each macro pin with its buffer in place and picks its tap again.
+
+Synthesis to global routing
+---------------------------
+
+=================================  ==================================  ==================================
+Figure                             R09                                 R10
+=================================  ==================================  ==================================
+Cells at synthesis                 62,888                              62,609 (7,421 flops)
+Utilization at global placement    45.8%                               45.9% (frozen core)
+Placement, SS                      -6.0 ps, TNS -23.2 ps               -44.7 ps, TNS -187.0 ps
+Clock tree, SS (after repair)      -27.1 ps, TNS -28.0 ps              -48.4 ps, TNS -199.7 ps
+clk register mean (estimate)       about 540 ps                        384 ps
+Hold buffers at the hold stage     31                                  2,689
+Global routing                     8 min 53 s, no overflow             no overflow, M2 60.6%, M6 37.3%
+Global routes after repair, SS     -30.2 ps, TNS -59.4 ps              -30.0 ps, TNS -53.8 ps
+Hold on the global routes          +1.2 ps                             +5.2 ps
+=================================  ==================================  ==================================
+
+The free counts (``disp_iq_free``, ``disp_lq_free``) are now the worst paths from placement
+on. Synthesis no longer merges ``free_q`` into ``iq_free``, so the count is built twice. The
+issue loop's ready paths, R09's worst, meet on the global routes (+0.7 ps at
+``issue_queue.ready_q[21]``).
+
+The tree is shorter. On placement estimates the clk port registers sit at 384 ps (340 to
+423 ps), the gated registers at 386 ps and the free ones at 385 ps, and the macros at 341
+to 444 ps. The builder still puts the 109 clock gates on a tree of their own
+("Clock net clk for macros has 109 sinks"), so the split at the root remains, now behind the
+input buffer. The port registers spread by 83 ps against 45 ps in R09, and hold repair
+at SS and FF took 2,689 buffers for 2,776 endpoints. The worst before repair was -51.3 ps
+at FF at an input port register (``issue_queue.wake_tag_q[24]``). Where the rest stand has
+not been read yet.
+
+Trials beside the run
+---------------------
+
+Router restart on R09's routed database (8 threads). A second ``detailed_route`` on a routed
+database runs its first iteration over the whole design again: 75 minutes, 5,641 markers in
+and 5,707 out. A stage that restarts the router gains nothing, so routing runs as one call.
+
+Issue-queue region. A region of 120 x 70 um in the middle of the core, INCLUSIVE, with the
+queue's 3,018 flops in its group, was read by global placement ("Initialize Region:
+issue_queue") but gave the same placement as R10 to the last digit (-44.7 ps, max
+displacement 45.3 um), and ``write_verilog`` then failed in that session. It was not taken.
+The issue loop meets on the global routes without it.

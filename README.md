@@ -37,9 +37,9 @@ not clean. Slack rests on that route and on the typical-only SRAM view, so it is
 | Slew and clock slew | Liberty and sign-off limits | 443 pins over 0.32 ns at SS; clock slew up to 125.9 ps at TT against 60 ps | missed |
 | Prediction latency | at most 5 cycles | 5 cycles (bench FIGURE prediction_latency) | met |
 | Throughput | 4 dispatched, 5 issued, 2 searches a cycle | 4.0, peak 5, 2.0 (bench workload run) | met |
-| Size | about 50,000 placed cells | 65,644 placed, 62,888 at synthesis, LQ_DEPTH 32 | over, see Open |
+| Size | about 50,000 placed cells | 65,644 placed, 62,888 at synthesis, LQ_DEPTH 32 at the floor of its range | over; the plan's estimate is corrected from the measured counts (doc/plan.rst, Core size) |
 | Bench, coverage, mutants, netlist bench | sign-off bars | bench 15 of 15 items; coverage 100% of lines and 99.5% of branches; mutants 29 of 30 and 19 of 20 caught; gatesim 22 of 22 on the final netlist | met |
-| Equivalence | synthesised and final netlists against the RTL | equiv passes; the rtl check finds 512 register next states that differ, cause not known | missed |
+| Equivalence | synthesised and final netlists against the RTL | equiv passes; the rtl check finds 512 register next states that differ, because synthesis packed array words and merged registers (fixed in synthesis from commit ccaeb0f, 6 of 6 items on a floorplan database of the new netlist) | missed in R09 |
 | Scan chains | eight chains, 0 to 6 on clk and balanced, 7 on reg_clk | 1,041 to 1,042 flops on chains 0 to 6, 79 on chain 7 (floorplan check on the final database) | met |
 | Scan shift (own simulation) | every chain shifts a pattern through | 8 of 8 chains pass on the final netlist of R09 (2,244 shift cycles) | met |
 | Four-state reset (Icarus) | no control output unknown after reset | 12 of 12 checks pass on the final netlist of R09 | met |
@@ -47,44 +47,55 @@ not clean. Slack rests on that route and on the typical-only SRAM view, so it is
 
 ## State
 
-The first full pass has run: synthesis to GDS, the whole sign-off run in both modes and the
-project's own scripts on the final views (run R09). RTL freeze is declared at commit 7a6d045
-(doc/plan.rst, RTL freeze). From here an RTL change needs a reason from a report, a review finding or
-a failing test, named in its commit message.
+The last whole sign-off run is that of run R09 (above). RTL freeze is declared at commit 7a6d045
+(doc/plan.rst, RTL freeze), and the outline is frozen at R09's die. From here an RTL change needs a
+reason from a report, a review finding or a failing test, named in its commit message.
 
 Closed:
 
-* Specification (doc/plan.rst, doc/interface.rst), design review table with both reviews
-  (doc/design_review.rst), integration notes with the macro placement and bank mapping
-  (doc/integration.rst).
+* Specification (doc/plan.rst, doc/interface.rst), design review table with both reviews and the
+  review of the R10 grid and clock structure (doc/design_review.rst), integration notes
+  (doc/integration.rst) and the note on macro placement and bank mapping (doc/macro_placement.rst).
 * Murphi models of the ordering protocol and the issue pipeline, and the Python reference
   model of the predictor and the ordering rule with its generated cases.
 * The RTL at full size, frozen: issue queue, load queue, four predictor copies on 16
   fakeram7_256x32, training engine and sweep, register port with its synchronisers.
 * The testbench: eleven runs, the throughput and latency figures, every review finding covered.
   Coverage and mutants are in CI.
-* The flow from synthesis to GDS, one script a stage, with a database after each stage,
-  `make signoff` and `make views` (abstract LEF, Liberty at SS and FF, GDS, netlist, SPEF, SDC).
-  The floorplan, scan and SLVT check, the clock report, and the scan shift and four-state reset
-  simulations.
+* The flow from synthesis to GDS, one script a stage, with a database after each stage, a
+  post-route ECO stage, `make signoff` and `make views`. The floorplan, scan and SLVT check, the
+  clock report, and the scan shift and four-state reset simulations.
+* Timing correlation: the flow's own timing of the final database (`make final-timing`) equals the
+  sign-off's at SS and FF in both modes on R09's layout (runs/reports/r09_correlation.txt). The
+  finish stage had timed without its SPEF.
+* Planned size: doc/plan.rst (Core size) gives the measured counts by unit and why the estimate of
+  50,000 placed cells was low.
 
-Open (details and figures in signoff/pending and runs/r09_first_signoff_run.rst):
+In progress: run R10 (runs/r10_clock_grid_correlation.rst) takes the frozen RTL through the
+flow of commit 2fa6651 with the fixes that R09's reports called for: synthesis that keeps
+registers as written (for the rtl check), M8 straps at 5.4 um and the M5 pairs on the M3 track
+grid (IR drop, M3 markers), padding in every legalisation, macros hung on the register tree
+with clock input buffers at the ports, and scan port buffers. It reached global routing with no
+overflow and -30.0 ps at SS (TNS -53.8 ps, four endpoints at the free counts), and its detailed
+routing runs without a bound.
 
-* Routing. The router was bounded at its second iteration (5,641 markers, mostly M2 end-of-line
-  keep-out), which leaves the DRC, LVS shorts and routing misses. Continuing the router on the
-  routed database is the next step.
-* Timing and electrical rules. Setup misses by 80.0 ps at SS on the issue queue's ready path, hold
-  by 1.9 ps at FF on one macro pin, and 443 pins and 100 clock pins break their slew limits, since
-  no repair has run on the extracted wires yet. scan_in[7] has no port buffer.
-* IR drop misses by 0.04 and 0.09 points at the macros beside the central gap.
-* The rtl check's register differences between the RTL and the final netlist are not understood.
-* Size. The specification plans about 50,000 placed cells and accepts LQ_DEPTH 32 to 64. At the
-  smallest depth, 32, the block has 65,644 placed cells; the issue queue alone is about 35,000
-  cells at synthesis.
-* `make signoff` has not been run from a clean checkout in one go. With `DRT_PASSES=1` the flow
-  takes about four hours and the sign-off run about 36 minutes.
-* CI takes about 25 to 50 minutes (synthesis and placement beside the bench, mutants and
-  coverage), against an aim of 20 minutes.
+Open (details and figures in signoff/pending and the run records):
+
+* Routing, DRC and LVS on R09's layout, whose router was bounded. R10 routes to convergence.
+* Setup and hold after routing: R09 missed by 80.0 ps and 1.9 ps on extracted wires. The ECO
+  stage repairs on the extraction; it has been run on R09's routed database up to the routing
+  step, not yet through it.
+* Slew: 443 pins over the limit and clock slew up to 125.9 ps at TT in R09.
+* IR drop 2.04% and 2.09% in R09; the new grid's estimate is 1.66%.
+* The rtl check on a final netlist of the new synthesis.
+* The free counts are the worst paths of R10 from placement on, since synthesis no longer merges
+  `free_q` into `iq_free`.
+* Hold repair took 2,689 buffers in R10 against 31 in R09, as the port registers' clock spread grew
+  from 45 to 83 ps. Where they stand has not been read.
+* `make signoff` has not run from a clean checkout in one go. R09's router took about two hours
+  for two iterations, so one run within six hours depends on R10's routing.
+* CI now stops the flow at global placement (measured parts: global placement 4 min at 4 threads,
+  the checks about 6 min); the whole CI has not been timed since.
 * The known weaknesses of the bench, the RTL and the models are listed in doc/plan.rst
   (Verification).
 
@@ -115,9 +126,10 @@ as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow to a placed database, the floorplan and scan check, `signoff run --early` on the placed database, and the unit tests |
-| `make synth` / `make place` | Synthesis, then floorplan, power grid, scan swap, placement and chain stitching (build/lopper_lsu/) |
-| `make cts` / `make hold` / `make global-route` / `make route` / `make finish` / `make gds` | Clock tree with setup repair, hold repair at SS and FF, global routing with setup and hold repair, detailed routing (its last iteration is `DRT_PASSES`, default 1, which bounds the stage to about 1 h 45 min on 14 threads and leaves the layout unclean), fill and final views (database, DEF, netlist, SPEF), GDS |
+| `make ci` | The test command: `signoff run --only lock,design,bench,mutants,coverage` beside the flow to global placement, then the floorplan and scan check, `signoff run --early` on the global placement and the unit tests |
+| `make synth` / `make global-place` / `make place` | Synthesis; floorplan, power grid, scan swap, global placement, chain stitching and legalisation; design and timing repair (build/lopper_lsu/) |
+| `make cts` / `make hold` / `make global-route` / `make route` / `make eco` / `make finish` / `make gds` | Clock tree with setup repair, hold repair at SS and FF, global routing with setup and hold repair, detailed routing to convergence (`DRT_PASSES=N` bounds it for trials), repair on the extracted wires with incremental routing, fill and final views (database, DEF, netlist, SPEF) with `make final-timing` at SS and FF in both modes, GDS |
+| `make ir-estimate` / `make route-markers` / `make synth-units` | Static IR drop of the placed database (an estimate with default activity), the router's markers classed by what they touch with a map, synthesis with the units kept for the cell counts by unit |
 | `make signoff` | Everything above from the committed files, then the whole sign-off run and the project's own scripts on the final views |
 | `make views` | Hand-off views in build/lopper_lsu/views/: the abstract LEF with the core's M7 tracks free, Liberty models at SS and FF, and copies of the GDS, netlist, SPEF and both mode SDCs |
 | `make model` | The Murphi models of the ordering protocol and pipeline (outside CI) |
