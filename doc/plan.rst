@@ -341,21 +341,40 @@ a ``BUFx16f`` root). Its wires are estimated on M5 and routed on M4 to M7, so th
 tree stays clear of the M2 and M3 pin traffic. No non-default rule is applied
 yet.
 
-The tree has three kinds of ``clk`` sink. About 3,200 flops run free, about 4,050
-sit behind the 109 clock gates, and the 16 macros form the third kind. The
-builder puts the clock gates and the macros on one tree off the root and the free
-flops on a second one, and then delays the first so that the gated flops meet
-the free ones. In run R09 the free flops sit at about 540 ps of insertion delay
-on the placement estimates, the gated ones at about 530 ps, and the gates' own
-clock pins about 125 ps earlier, which the enable paths into them carry.
+The tree has three kinds of ``clk`` sink. About 3,300 flops run free, about 4,050
+sit behind the 109 clock gates, and the 16 macros form the third kind. A
+``BUFx16f`` stands at each clock port, so that the port's ``BUFx2`` driver sees a
+short net and the wire to the tree's root is driven strongly. The builder puts
+the clock gates on one tree off that buffer and the free flops on a second one,
+and delays the first so that the gated flops meet the free ones.
 
-The macros stay on the gates' tree. In R09 they average the flops' arrival, with
-a spread of 174 ps, and copy 0, whose four macros hang on one leaf buffer below
-the macro row, is the latest. We tried hanging them on the
-register tree instead, but the nearest leaves lie 30 to 105 um from the macro
-row, and the read cycle lost 340 ps (R05). A late macro clock makes hold at the
-macro inputs harder, and the hold and global-route stages pay for it with
-buffers on those pins.
+The macros are not given to the builder. Their clock pins leave the net for the
+build, and each macro then gets a ``BUFx16f`` at its channel's south end, fed
+from the ungated tree net within 60 um whose arrival brings the macro's pin to
+the registers' mean. The pin is measured with its buffer in place and the tap
+picked once more. The macros are balanced with the registers rather than early
+or late, because in run R09 neither the address paths into them (58 ps) nor the
+read paths out of them (22.9 ps) had a skew to give.
+
+The targets, on placement estimates at SS and then on the extracted final
+database, are:
+
+==========================================  ==================  ====================
+Figure                                      Target              Run R10, estimate
+==========================================  ==================  ====================
+Mean ``clk`` arrival at the port registers   420 ps at most      384 ps
+Port registers about their mean              within 50 ps        -44.4 to +39.0 ps
+Gated against free flops, mean               within 10 ps        385.8 and 385.2 ps
+Macro clock pins about the register mean     within 60 ps        -47.5 to +54.7 ps
+Clock slew at register and macro pins, TT    60 ps at most       not measured yet
+==========================================  ==================  ====================
+
+The sign-off command holds the port registers to 5% of the period (62.5 ps)
+around their mean and the clock pins to 60 ps of slew at TT, so the targets
+leave a margin for the step from estimates to extracted wires. A shorter tree
+also shrinks the derate that paths between branches carry, since the two trees
+share only the input buffer. R09's tree, with the macros on the gates' tree,
+reached the free flops at about 540 ps on placement estimates.
 
 The project's own clock report (scripts/clock_report.tcl) gives the arrival at
 the port registers, the macros, the clock gates and the gated and free flops of
