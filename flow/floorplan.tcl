@@ -151,8 +151,9 @@ set_io_pin_constraint -pin_names [pin_list {reg_* scan_* test_mode}] -region rig
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # One M7 track in three stays free for the core's routes over the block
-# The tracks are taken in order, skipping those next to an M5 strap, where the
-# stacks up to M8 land, so that every prefix keeps at least a third reserved.
+# The tracks are taken in order, skipping those next to an M5 strap pair, where the stacks up
+# to M8 land. The count falls behind a third beside each pair and catches up after it, so the
+# block as a whole keeps a third reserved.
 source flow/grid.tcl
 set m7 [[ord::get_db_tech] findLayer M7]
 set track_pitch 0.064
