@@ -74,7 +74,7 @@ $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/stamps/pdn.sum
 	  || { tail -n 20 $(BUILD_DIR)/logs/pdn.log; exit 1; }
 
 global-place: $(BUILD_DIR)/global_place.odb
-$(BUILD_DIR)/global_place.odb $(BUILD_DIR)/scan_chains.txt &: $(BUILD_DIR)/stamps/global_place.sum
+$(BUILD_DIR)/global_place.odb $(BUILD_DIR)/global_place.v $(BUILD_DIR)/scan_chains.txt &: $(BUILD_DIR)/stamps/global_place.sum
 	$(PNR_ENV) $(call stage_timer,global_place) openroad -exit -no_init -threads $(THREADS) flow/global_place.tcl > $(BUILD_DIR)/logs/global_place.log 2>&1 \
 	  || { tail -n 30 $(BUILD_DIR)/logs/global_place.log; exit 1; }
 	grep -E '^(worst slack|tns|scan_stitch: [0-9]+ chains)' $(BUILD_DIR)/logs/global_place.log

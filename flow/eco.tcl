@@ -46,12 +46,12 @@ foreach inst [$block getInsts] {
 # Repairs
 # The SPEF holds the wires of the routed nets, and the timer estimates a net that the repair
 # changes from its placement until the next extraction.
-# Setup repair sizes and swaps only: on R09's routed database the rebuffering moves failed on
-# the extracted nets (RSZ-0075, 388 times) and the pass had not finished its first iteration
-# after 25 minutes.
+# Setup repair sizes and swaps only, in a bounded pass. On R09's routed database the rebuffering
+# moves failed on the extracted nets (RSZ-0075, 388 times), and the unbounded pass had not ended
+# after 25 minutes; bounded, it took -72.6 to -52.6 ps in 6 minutes with 56 resized cells.
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_buffering -skip_gate_cloning -repair_tns 100
+repair_timing -setup -skip_buffering -skip_gate_cloning -repair_tns 100 -max_iterations 20 -verbose
 repair_timing -hold -hold_margin 5 -repair_tns 100
 
 # Only new and resized cells move in legalisation

@@ -46,3 +46,4 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_design_area
 write_db $::env(OUT)/global_place.odb
+write_verilog $::env(OUT)/global_place.v

@@ -14,7 +14,10 @@ sys.path.insert(0, SCRIPTS)
 from scan_shift_sim import BUFFER, INVERTER, SCAN_FLOP, read_chain_file, read_netlist  # noqa: E402
 
 BUILD = os.environ.get("SIMS_BUILD", os.path.join(ROOT, "build", "lopper_lsu"))
+# The netlist after placement repair, or in CI the stitched global placement's
 NETLIST = os.path.join(BUILD, "placed.v")
+if not os.path.isfile(NETLIST):
+    NETLIST = os.path.join(BUILD, "global_place.v")
 CHAIN_FILE = os.path.join(BUILD, "scan_chains.txt")
 BROKEN_CHAIN = 2
 
