@@ -54,8 +54,9 @@ repair_design
 repair_timing -setup -skip_buffering -skip_gate_cloning -repair_tns 100 -max_iterations 20 -verbose
 repair_timing -hold -hold_margin 5 -repair_tns 100
 
-# Only new and resized cells move in legalisation
-set_placement_padding -global -left 1 -right 1
+# Only new and resized cells move in legalisation. No padding is asked for here: the locked
+# cells would be checked against it, and on R09's database, placed without it, the check failed
+# (DPL-0011).
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
@@ -71,12 +72,18 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Nets of the changed cells lose their wires and are routed again
+# Nets of the changed cells lose their wires and are routed again. The R, L and SL flavours of
+# a cell differ only in their threshold implant layers, so a swap between them keeps its wires
+# (on R09's database 1,047 of the 1,075 resized cells were such swaps).
+proc footprint {master location} {
+  return [list [regsub {_ASAP7_75t_(R|L|SL)$} $master {}] $location]
+}
 set touched [dict create]
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {[dict exists $before $name]
+      && [footprint {*}[dict get $before $name]] eq [footprint [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
   incr changed
