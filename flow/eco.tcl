@@ -29,8 +29,12 @@ proc report_corners {label} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1
-  report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(OUT)/reports/eco_${label}_electrical.rpt
-  puts "$label: [exec grep -c {(VIOLATED)} $::env(OUT)/reports/eco_${label}_electrical.rpt] slew and capacitance violations"
+  set report $::env(OUT)/reports/eco_${label}_electrical.rpt
+  report_check_types -max_slew -max_capacitance -violators -digits 3 > $report
+  set file [open $report]
+  set violations [regexp -all {\(VIOLATED\)} [read $file]]
+  close $file
+  puts "$label: $violations slew and capacitance violations"
 }
 
 extract_and_read eco_before
