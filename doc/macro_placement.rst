@@ -132,3 +132,8 @@ R09 the first mux stages of copies 0, 1 and 3 sit just south of their copy and
 those of copy 2 in the gap beside it. The parity tree then runs to the count
 registers near the central gap (x = 96 to 121 um), and copy 3's crosses about
 70 um on one net.
+
+From run R10 on, each macro gets a clock buffer of its own at the south end of
+its channel, fed from the register tree at the point that brings its clock pin
+to the registers' mean (Lopper-LSU specification and plan, Clock tree). The
+clock figures above are those of R09's tree.
