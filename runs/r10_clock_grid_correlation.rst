@@ -105,3 +105,35 @@ queue's 3,018 flops in its group, was read by global placement ("Initialize Regi
 issue_queue") but gave the same placement as R10 to the last digit (-44.7 ps, max
 displacement 45.3 um), and ``write_verilog`` then failed in that session. It was not taken.
 The issue loop meets on the global routes without it.
+
+Detailed routing
+----------------
+
+The router runs without an iteration bound on 12 threads. Pin access and the first
+iteration took 46 min 44 s and left 25,657 markers (R09: 28,494 after 50 min 47 s on 14
+threads), at a peak of 29.2 GB. M2's end-of-line keep-out is again the largest class::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    505      0    335      0     70      0     18      0
+    EOL                  0   1373      0    243      0    304      0     30      0     12      0      0
+    Metal Spacing      111    511      0    469      0   1202      0    131      0    312      0      2
+    Recheck             13   2528      0   1865      0    791      0    191      0     12      0      0
+    Short                0   1333     32    211     20   1206     47    265      0    137     12     15
+    eolKeepOut           0   8964      0    792      0   1362      0    156      0     51      0     26
+
+Stage times of R10 (``/usr/bin/time``, logs/stage_times.txt of the run):
+
+==============  =======  ==========  ===========
+Stage           Threads  Time        Peak memory
+==============  =======  ==========  ===========
+floorplan       6        17 s        0.6 GB
+pdn             6        1 min 54 s  1.3 GB
+place           6        29 min      2.1 GB
+cts             6        19 min 39 s 1.3 GB
+hold            6        7 min 38 s  1.8 GB
+global_route    6        14 min 21 s 3.2 GB
+route           12       running     29.2 GB so far
+==============  =======  ==========  ===========
+
+Synthesis took about 4 minutes on one thread. The global placement stage of the split flow
+(CI's) took 239 s on 4 threads.
