@@ -106,6 +106,15 @@ issue_queue") but gave the same placement as R10 to the last digit (-44.7 ps, ma
 displacement 45.3 um), and ``write_verilog`` then failed in that session. It was not taken.
 The issue loop meets on the global routes without it.
 
+IR estimate
+-----------
+
+``make ir-estimate`` on R10's placed database (1.2 mW a macro, the timer's default activity for
+the cells, so an estimate) gives 1.74% on VDD and 1.91% on VSS. The macros drop 7.1 and 7.2 mV
+at most, against 12.9 mV on R09's grid, and the worst points are now cells in the top rows
+below the macro row at x = 90 to 95 um (11.0 and 12.0 mV). On R09 the same estimate read
+cells about 2 mV higher than the sign-off's bench activity did.
+
 Detailed routing
 ----------------
 
