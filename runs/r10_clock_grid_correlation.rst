@@ -130,6 +130,19 @@ threads), at a peak of 29.2 GB. M2's end-of-line keep-out is again the largest c
     Short                0   1333     32    211     20   1206     47    265      0    137     12     15
     eolKeepOut           0   8964      0    792      0   1362      0    156      0     51      0     26
 
+The second iteration took 71 minutes and left 4,508 markers (R09: 5,641 after 75 minutes
+on 14 threads). M3 spacing fell to 155 markers from R09's 744, as the stacks' M3 pads now
+stand on their tracks, while M6 spacing rose to 181 from 72, where the doubled M5 to M8
+stacks land their M6 pads (review G2)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    153      0     51      0     13      0      4      0
+    EOL                  0    364      0     64      0     78      0      6      0      1      0      1
+    Metal Spacing       61    102      0    155      0    153      0     17      0    181      0      1
+    Recheck              7    207      0    153      0     20      0      0      0      0      0      0
+    Short                0    197      3     44      1    150      0      2      0     22      0      0
+    eolKeepOut           0   1686      0    228      0    347      0     27      0      4      0      5
+
 Stage times of R10 (``/usr/bin/time``, logs/stage_times.txt of the run):
 
 ==============  =======  ==========  ===========
