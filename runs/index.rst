@@ -30,5 +30,6 @@ The router was stopped there, far from converging. R08 is a placement with the c
 spread, whose tree served only for global-route trials (its overflow is that of the
 trial with 0.5 on M2 and three iterations). R09 is the first full pass to GDS and a whole
 sign-off run: its slack, hold and TNS are the sign-off command's (setup at SS, hold at FF),
-and its DRC figure is the router's markers after its second iteration. R10 is recorded up to global routing, with setup and hold at SS and FF on the global routes
-after their repair; its area is that of the hold stage.
+and its DRC figure is the router's markers after its second iteration. R10 is recorded
+up to global routing, with setup and hold at SS and FF on the global routes after their
+repair; its area is that of the hold stage.
