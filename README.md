@@ -72,12 +72,15 @@ Closed:
   50,000 placed cells was low.
 
 In progress: run R10 (runs/r10_clock_grid_correlation.rst) takes the frozen RTL through the
-flow of commit 2fa6651 with the fixes that R09's reports called for: synthesis that keeps
-registers as written (for the rtl check), M8 straps at 5.4 um and the M5 pairs on the M3 track
-grid (IR drop, M3 markers), padding in every legalisation, macros hung on the register tree
-with clock input buffers at the ports, and scan port buffers. It reached global routing with no
-overflow and -30.0 ps at SS (TNS -53.8 ps, four endpoints at the free counts), and its detailed
-routing runs without a bound.
+flow with the fixes that R09's reports called for: synthesis that keeps registers as written
+(for the rtl check), M8 straps at 5.4 um and the M5 pairs on the M3 track grid (IR drop, M3
+markers), padding in every legalisation, macros hung on the register tree with clock input
+buffers at the ports, and scan port buffers. Its stages up to routing ran with the scripts of
+commit 2fa6651, and its ECO stage runs with those of the current commit. It reached global
+routing with no overflow at -30.0 ps at SS (TNS -53.8 ps, four endpoints at the free counts),
+and its router, running without a bound, left 25,657 markers after its first iteration and
+4,508 after its second (R09: 28,494 and 5,641). The ECO stage, finish, GDS and `make signoff`
+follow it in that checkout.
 
 Open (details and figures in signoff/pending and the run records):
 
