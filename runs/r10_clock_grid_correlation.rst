@@ -159,3 +159,17 @@ route           12       running     29.2 GB so far
 
 Synthesis took about 4 minutes on one thread. The global placement stage of the split flow
 (CI's) took 239 s on 4 threads.
+
+Findings for the next run
+-------------------------
+
+* The free counts' worst path on the global routes (``disp_iq_free[5]``, -30.0 ps) starts at
+  an issue-queue entry flop behind its clock gate, reached at 422 ps with the late derate,
+  and ends at the output flop on the register tree, reached at 335.5 ps after the period with
+  the early derate. The port's own budget leaves that output flop most of its 530 ps, so a
+  clock buffer of its own (useful skew) would give the count path the difference.
+* The clock input buffer is credited as a common path (10.9 ps of reconvergence credit on that
+  path), but the ``clk`` pin sits at the east end of the central gap, above copy 2's first
+  macro, so the buffer stands several microns from it and the port net still carries 13 fF.
+* Hold repair at the hold stage took 2,689 buffers at its 15 ps margin, 1,406 of them in front
+  of load-queue registers, where the global-route stage at 5 ps found 11 endpoints left.
