@@ -143,6 +143,13 @@ stacks land their M6 pads (review G2)::
     Short                0    197      3     44      1    150      0      2      0     22      0      0
     eolKeepOut           0   1686      0    228      0    347      0     27      0      4      0      5
 
+The third iteration took 53 minutes and left 3,210 markers, 1,212 of them M2 end-of-line
+keep-out and 145 M6 spacing. At that rate the router needs several more iterations of 30 to
+50 minutes each, so routing alone takes longer than the six hours that ``make signoff`` may
+take. Each iteration reworks most of the core, because the pin-access markers lie everywhere
+(runs/r09_route_markers.png), so fewer markers after the first iteration, not more threads,
+decides the time.
+
 Stage times of R10 (``/usr/bin/time``, logs/stage_times.txt of the run):
 
 ==============  =======  ==========  ===========
@@ -154,7 +161,7 @@ place           6        29 min      2.1 GB
 cts             6        19 min 39 s 1.3 GB
 hold            6        7 min 38 s  1.8 GB
 global_route    6        14 min 21 s 3.2 GB
-route           12       running     29.2 GB so far
+route           12       running     34.1 GB so far
 ==============  =======  ==========  ===========
 
 Synthesis took about 4 minutes on one thread. The global placement stage of the split flow

@@ -78,8 +78,9 @@ markers), padding in every legalisation, macros hung on the register tree with c
 buffers at the ports, and scan port buffers. Its stages up to routing ran with the scripts of
 commit 2fa6651, and its ECO stage runs with those of the current commit. It reached global
 routing with no overflow at -30.0 ps at SS (TNS -53.8 ps, four endpoints at the free counts),
-and its router, running without a bound, left 25,657 markers after its first iteration and
-4,508 after its second (R09: 28,494 and 5,641). The ECO stage, finish, GDS and `make signoff`
+and its router, running without a bound, left 25,657, 4,508 and 3,210 markers after its first
+three iterations, which took 47, 71 and 53 minutes on 12 threads (R09: 28,494 and 5,641 after
+two). The ECO stage, finish, GDS and `make signoff`
 follow it in that checkout.
 
 Open (details and figures in signoff/pending and the run records):
