@@ -174,6 +174,26 @@ global_connect
 detailed_placement -max_displacement {100 80}
 estimate_parasitics -placement
 
+# Free-count output registers
+# Their count paths start at queue entry flops behind clock gates, which the tree reaches later
+# than these free flops: on R10's global routes disp_iq_free[5] launched at 422 ps with the late
+# derate and was captured at 335.5 ps with the early one (-30.0 ps). Their paths to the ports
+# have most of their 530 ps to spare, so each gets a clock buffer of its own. On R10's hold-stage
+# database that moved them 28 ps, to 16 to 30 ps after the port-register mean, and took the
+# counts' worst slack from -48.8 to -26.1 ps.
+set free_count_clocks 0
+foreach inst [$block getInsts] {
+  if {[regexp {^disp_(iq|lq)_free} [$inst getName]]} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins "[$inst getName]/CLK"] \
+      -buffer_name free_count_clock_buffer_$free_count_clocks -net_name free_count_clock_$free_count_clocks
+    incr free_count_clocks
+  }
+}
+if {$free_count_clocks != 12} {
+  error "cts: expected 12 free-count output registers, found $free_count_clocks"
+}
+detailed_placement -max_displacement {100 80}
+
 # Port budgets again, with the macros on the tree
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
