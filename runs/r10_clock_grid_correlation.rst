@@ -173,8 +173,10 @@ Findings for the next run
 * The free counts' worst path on the global routes (``disp_iq_free[5]``, -30.0 ps) starts at
   an issue-queue entry flop behind its clock gate, reached at 422 ps with the late derate,
   and ends at the output flop on the register tree, reached at 335.5 ps after the period with
-  the early derate. The port's own budget leaves that output flop most of its 530 ps, so a
-  clock buffer of its own (useful skew) would give the count path the difference.
+  the early derate. The port's own budget leaves that output flop most of its 530 ps, so each
+  of the 12 free-count output flops now gets a clock buffer of its own in the clock-tree stage
+  (commit after this record). Tried on R10's hold-stage database, the buffers moved them
+  28 ps and took the counts' worst slack from -48.8 to -26.1 ps.
 * The clock input buffer is credited as a common path (10.9 ps of reconvergence credit on that
   path), but the ``clk`` pin sits at the east end of the central gap, above copy 2's first
   macro, so the buffer stands several microns from it and the port net still carries 13 fF.
