@@ -92,8 +92,9 @@ Open (details and figures in signoff/pending and the run records):
 * Slew: 443 pins over the limit and clock slew up to 125.9 ps at TT in R09.
 * IR drop 2.04% and 2.09% in R09; the new grid's estimate is 1.66%.
 * The rtl check on a final netlist of the new synthesis.
-* The free counts are the worst paths of R10 from placement on, since synthesis no longer merges
-  `free_q` into `iq_free`.
+* The free counts are the worst paths of R10 from placement on (-30.0 ps on the global routes).
+  Their 12 output registers now get a clock buffer each in the clock-tree stage (useful skew,
+  -48.8 to -26.1 ps when tried on R10's hold-stage database); no run has used it yet.
 * Hold repair took 2,689 buffers in R10 against 31 in R09, as the port registers' clock spread grew
   from 45 to 83 ps. Where they stand has not been read.
 * `make signoff` has not run from a clean checkout in one go. R09's router took about two hours
