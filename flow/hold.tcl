@@ -23,8 +23,11 @@ foreach corner {slow fast} {
 # Legalisation keeps a free site each side of every cell, as in placement
 set_placement_padding -global -left 1 -right 1
 
-# The margin covers the step from placement estimates to extracted wires
-repair_timing -hold -hold_margin 15 -repair_tns 100
+# The global-route stage repairs hold again at 5 ps on the routed estimates, and it is that pass
+# that covers the step to extracted wires (R09: +1.2 ps there, -1.9 ps extracted). A 15 ps
+# margin here took 2,689 buffers in R10, 1,406 of them in front of load-queue registers, and
+# 5 ps took 1,140 on the same clock tree.
+repair_timing -hold -hold_margin 5 -repair_tns 100
 detailed_placement -max_displacement {100 80}
 check_placement -verbose
 
