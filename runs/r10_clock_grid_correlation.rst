@@ -181,4 +181,6 @@ Findings for the next run
   path), but the ``clk`` pin sits at the east end of the central gap, above copy 2's first
   macro, so the buffer stands several microns from it and the port net still carries 13 fF.
 * Hold repair at the hold stage took 2,689 buffers at its 15 ps margin, 1,406 of them in front
-  of load-queue registers, where the global-route stage at 5 ps found 11 endpoints left.
+  of load-queue registers, where the global-route stage at 5 ps found 11 endpoints left. The
+  same repair at 5 ps on R10's clock-tree database found 1,185 endpoints and took 1,140
+  buffers (hold +4.7 ps, area 15,566 against 15,724 um2), so the hold stage now uses 5 ps.

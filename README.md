@@ -96,7 +96,8 @@ Open (details and figures in signoff/pending and the run records):
   Their 12 output registers now get a clock buffer each in the clock-tree stage (useful skew,
   -48.8 to -26.1 ps when tried on R10's hold-stage database); no run has used it yet.
 * Hold repair took 2,689 buffers in R10 against 31 in R09, as the port registers' clock spread grew
-  from 45 to 83 ps. Where they stand has not been read.
+  from 45 to 83 ps; 1,406 stand in front of load-queue registers. The hold stage's margin is now
+  5 ps, which took 1,140 buffers on R10's clock tree; no run has used it yet.
 * `make signoff` has not run from a clean checkout in one go. R09's router took about two hours
   for two iterations, so one run within six hours depends on R10's routing.
 * CI now stops the flow at global placement (measured parts: global placement 4 min at 4 threads,
