@@ -76,12 +76,12 @@ flow with the fixes that R09's reports called for: synthesis that keeps register
 (for the rtl check), M8 straps at 5.4 um and the M5 pairs on the M3 track grid (IR drop, M3
 markers), padding in every legalisation, macros hung on the register tree with clock input
 buffers at the ports, and scan port buffers. Its stages up to routing ran with the scripts of
-commit 2fa6651, and its ECO stage runs with those of the current commit. It reached global
-routing with no overflow at -30.0 ps at SS (TNS -53.8 ps, four endpoints at the free counts),
-and its router, running without a bound, left 25,657, 4,508 and 3,210 markers after its first
-three iterations, which took 47, 71 and 53 minutes on 12 threads (R09: 28,494 and 5,641 after
-two). The ECO stage, finish, GDS and `make signoff`
-follow it in that checkout.
+commit 2fa6651. It reached global routing with no overflow at -30.0 ps at SS (TNS -53.8 ps,
+four endpoints at the free counts), and its router, running without a bound, left 25,657,
+4,508, 3,210 and 66 markers after its first four iterations, which took 47, 71, 53 and 29
+minutes on 12 threads (R09: 28,494 and 5,641 after two), and was at 34 markers in its fifth
+when the session had to land. The stop ended the run before its ECO stage, finish and sign-off
+run, so R10 has no routed database.
 
 Open (details and figures in signoff/pending and the run records):
 
