@@ -144,9 +144,9 @@ stacks land their M6 pads (review G2)::
     eolKeepOut           0   1686      0    228      0    347      0     27      0      4      0      5
 
 The third iteration took 53 minutes and left 3,210 markers, 1,212 of them M2 end-of-line
-keep-out and 145 M6 spacing. The fourth then took 29 minutes and left 66, and the fifth was
-down to 34 markers after 11 minutes when the session had to land, so the router converges,
-but its first three iterations take nearly three hours. Each of them reworks most of the
+keep-out and 145 M6 spacing. The fourth then took 29 minutes and left 66, the fifth and sixth
+left 16 and 14, and the seventh was at 13 markers when the session had to land. The router
+converges, slowly at the end, but its first three iterations take nearly three hours. Each of them reworks most of the
 core, because the pin-access markers lie everywhere (runs/r09_route_markers.png), so fewer
 markers after the first iteration, not more threads, decides the time. The stop ended the
 run, so R10 has no routed database.

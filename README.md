@@ -79,8 +79,8 @@ buffers at the ports, and scan port buffers. Its stages up to routing ran with t
 commit 2fa6651. It reached global routing with no overflow at -30.0 ps at SS (TNS -53.8 ps,
 four endpoints at the free counts), and its router, running without a bound, left 25,657,
 4,508, 3,210 and 66 markers after its first four iterations, which took 47, 71, 53 and 29
-minutes on 12 threads (R09: 28,494 and 5,641 after two), and was at 34 markers in its fifth
-when the session had to land. The stop ended the run before its ECO stage, finish and sign-off
+minutes on 12 threads (R09: 28,494 and 5,641 after two), and then 16 and 14 markers, and was at 13 in its seventh
+iteration when the session had to land. The stop ended the run before its ECO stage, finish and sign-off
 run, so R10 has no routed database.
 
 Open (details and figures in signoff/pending and the run records):
