@@ -5,6 +5,8 @@ export TERM := dumb
 THREADS ?= 8
 # Last iteration of the detailed router (-droute_end_iter) for trials; empty routes to convergence
 DRT_PASSES ?=
+# ECO stage: full, or swap for flavour swaps only (no new cells and no routing), for trials
+ECO_SCOPE ?= full
 PYTHON := /usr/bin/python3
 PYTHON_EXE ?= /opt/eda/bin/python3
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -16,7 +18,7 @@ include flow/flow.mk
 
 SIGNOFF_CONFIG := signoff/lopper_lsu.toml
 PNR_ENV = KIT_DIR=$(KIT_DIR) OUT=$(BUILD_DIR) NETLIST=$(BUILD_DIR)/synth.v SDC=$(SDC_FILES) \
-  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DRT_PASSES=$(DRT_PASSES)
+  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DRT_PASSES=$(DRT_PASSES) ECO_SCOPE=$(ECO_SCOPE)
 
 # Elapsed time and peak memory of every stage, appended to one file a build
 stage_timer = /usr/bin/time -a -o $(BUILD_DIR)/logs/stage_times.txt -f "$(1) $(THREADS) threads %e s %M kB"
@@ -52,7 +54,9 @@ $(BUILD_DIR)/stamps/route.sum: $(BUILD_DIR)/global_route_repaired.odb flow/route
 	@{ sha256sum $(filter-out FORCE,$^); echo "DRT_PASSES=$(DRT_PASSES)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(BUILD_DIR)/stamps/eco.sum: $(BUILD_DIR)/routed.odb flow/eco.tcl flow/read_kit.tcl $(SDC_FILES) FORCE
-	$(content_stamp)
+	@mkdir -p $(BUILD_DIR)/stamps
+	@{ sha256sum $(filter-out FORCE,$^); echo "scope $(ECO_SCOPE)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(BUILD_DIR)/stamps/finish.sum: $(BUILD_DIR)/eco.odb flow/finish.tcl flow/read_kit.tcl $(SDC_FILES) FORCE
 	$(content_stamp)
 $(BUILD_DIR)/stamps/gds.sum: $(BUILD_DIR)/final.def flow/gds.sh FORCE

@@ -40,30 +40,65 @@ proc report_corners {label} {
 extract_and_read eco_before
 report_corners before
 
-# Every cell as it stands, so that the nets of cells that the repair adds, resizes or moves can
-# be found afterwards
+# Every cell as it stands (footprint, place and connections), so that the cells that the
+# repairs add, resize, move or reconnect, and their nets, can be found afterwards. The R, L and
+# SL flavours of a cell differ only in their threshold implant layers, so a swap between them
+# keeps its wires.
+proc cell_state {inst} {
+  set pins {}
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    lappend pins [[$pin getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}] [$inst getLocation] $pins]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [cell_state $inst]
+}
+proc changed_cells {block before} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
 }
 
-# Repairs
+# Setup by threshold-voltage swaps first, which keep every wire. Pin swaps would leave the
+# routed wires on the old pins, so they are off here and below. The global router must be in
+# its incremental mode before any cell changes, since its callbacks mark the nets.
+global_route -start_incremental
+repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp -skip_gate_cloning \
+  -skip_buffering -repair_tns 100 -verbose
+report_corners swapped
+set moved [llength [changed_cells $block $before]]
+puts "eco: $moved cells changed other than by a flavour swap"
+
+# Slew, capacitance and hold need new or resized cells and so new wires. ECO_SCOPE=swap stops
+# after the swaps, for a trial that has no time for routing.
+if {[info exists ::env(ECO_SCOPE)] && $::env(ECO_SCOPE) eq "swap"} {
+  if {$moved > 0} {
+    error "eco: the swaps changed $moved footprints, which need routing"
+  }
+  write_db $::env(OUT)/eco.odb
+  puts "eco: swaps only, no routing"
+  exit
+}
+
 # The SPEF holds the wires of the routed nets, and the timer estimates a net that the repair
 # changes from its placement until the next extraction.
-# Setup repair sizes and swaps only, in a bounded pass. On R09's routed database the rebuffering
-# moves failed on the extracted nets (RSZ-0075, 388 times), and the unbounded pass had not ended
-# after 25 minutes; bounded, it took -72.6 to -52.6 ps in 6 minutes with 56 resized cells.
-global_route -start_incremental
 repair_design
-repair_timing -setup -skip_buffering -skip_gate_cloning -repair_tns 100 -max_iterations 20 -verbose
-repair_timing -hold -hold_margin 5 -repair_tns 100
+repair_timing -hold -skip_pin_swap -hold_margin 5 -repair_tns 100
 
 # Only new and resized cells move in legalisation. No padding is asked for here: the locked
 # cells would be checked against it, and on R09's database, placed without it, the check failed
 # (DPL-0011).
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [lindex [cell_state $inst] 0]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
@@ -76,21 +111,10 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Nets of the changed cells lose their wires and are routed again. The R, L and SL flavours of
-# a cell differ only in their threshold implant layers, so a swap between them keeps its wires
-# (on R09's database 1,047 of the 1,075 resized cells were such swaps).
-proc footprint {master location} {
-  return [list [regsub {_ASAP7_75t_(R|L|SL)$} $master {}] $location]
-}
+# Nets of the changed cells lose their wires and are routed again
 set touched [dict create]
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [footprint {*}[dict get $before $name]] eq [footprint [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  incr changed
+set changed [changed_cells $block $before]
+foreach inst $changed {
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -104,7 +128,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $changed cells added, resized or moved, [dict size $touched] nets to route again"
+puts "eco: [llength $changed] cells added, resized or moved, [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(OUT)/reports/congestion_eco.rpt
 global_connect
 
