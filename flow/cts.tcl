@@ -3,6 +3,7 @@ source flow/read_kit.tcl
 read_db $::env(OUT)/placed.odb
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/layer_rc.tcl
 set_thread_count $::env(THREADS)
 set_dont_use [concat [get_lib_cells *x1p*_ASAP7*] [get_lib_cells *xp*_ASAP7*] [get_lib_cells DFFHQx4*]]
 set block [ord::get_db_block]

@@ -4,6 +4,7 @@ source flow/read_kit.tcl
 read_db $::env(OUT)/pdn.odb
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/layer_rc.tcl
 set_thread_count $::env(THREADS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 

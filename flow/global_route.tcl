@@ -5,6 +5,7 @@ read_db $::env(OUT)/hold.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/layer_rc.tcl
 set_propagated_clock [all_clocks]
 set_thread_count $::env(THREADS)
 set_dont_use [concat [get_lib_cells *x1p*_ASAP7*] [get_lib_cells *xp*_ASAP7*] [get_lib_cells DFFHQx4*]]

@@ -5,6 +5,7 @@ read_db $::env(OUT)/cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/layer_rc.tcl
 set_thread_count $::env(THREADS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5

@@ -3,6 +3,7 @@ source flow/read_kit.tcl
 read_db $::env(OUT)/global_place.odb
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/layer_rc.tcl
 set_thread_count $::env(THREADS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use [concat [get_lib_cells *x1p*_ASAP7*] [get_lib_cells *xp*_ASAP7*] [get_lib_cells DFFHQx4*]]
