@@ -162,7 +162,7 @@ place           6        29 min      2.1 GB
 cts             6        19 min 39 s 1.3 GB
 hold            6        7 min 38 s  1.8 GB
 global_route    6        14 min 21 s 3.2 GB
-route           12       running     34.1 GB so far
+route           12       stopped     34.1 GB
 ==============  =======  ==========  ===========
 
 Synthesis took about 4 minutes on one thread. The global placement stage of the split flow
@@ -185,3 +185,63 @@ Findings for the next run
   of load-queue registers, where the global-route stage at 5 ps found 11 endpoints left. The
   same repair at 5 ps on R10's clock-tree database found 1,185 endpoints and took 1,140
   buffers (hold +4.7 ps, area 15,566 against 15,724 um2), so the hold stage now uses 5 ps.
+
+Routing again, and what stopped it
+----------------------------------
+
+The router was started once more on R10's repaired global routes with the same script and 12
+threads. It repeated the first run marker for marker (25,657, 4,508, 3,210, 66, 16, 14, 13
+after iterations 0 to 6, in 46, 71, 53, 29, 15, 4 and 6 minutes), so a route at a fixed thread
+count is reproducible. The last 13 markers did not move in iterations 6 and 7::
+
+    Viol/Layer          M2     M4     M6
+    EOL                  1      0      0
+    Metal Spacing        1      2      3
+    eolKeepOut           6      0      0
+
+The eighth iteration, the first of the stubborn-tile phase, had done 30% of its work after 17
+minutes. At that pace the remaining 56 iterations could not end inside the session, so the run
+was stopped at 4 h 26 min, before any database was written. R10 therefore still has no routed
+database, and no sign-off run.
+
+Where the router's time goes. A profile of the running router (``perf``, 30 s in the first
+iteration) put 61% of its time in setting up each worker and 38% in routing. Of the set-up,
+34% went to costing the fixed shapes around the worker (cell pins and obstructions, power
+rails and their vias) and 21% to the shapes of already routed nets. The router's time is
+therefore set by the number of workers it visits and the shapes in each, more than by the
+markers.
+
+Trials beside the run
+---------------------
+
+Flavour swaps after routing. On R09's routed database the ECO stage's setup repair restricted
+to threshold-voltage swaps (``repair_timing -sequence vt_swap``), with a R09 extraction read at
+both corners, took setup at SS from -80.0 to -47.0 ps and TNS from -2,105.1 to -120.0 ps with
+483 flavour swaps, leaving 7 failing endpoints, all at the free counts. The R, L and SL cells
+have the same geometry, so the wires stay valid and no routing is needed. That trial still let
+the repair's last pass size up 19 cells and swap pins on 6; pin swaps leave the routed wires
+on the old pins. The stage now turns both off after routing, and finds changed cells by
+footprint, place and connections (a size-up is found, checked on a small routed database).
+Slew and capacitance violations fell only from 443 to 418, and hold at FF stayed at -1.9 ps,
+since both need new or resized cells and so routing.
+
+Routing after an ECO. On a small routed design, ``detailed_route`` started again in a new
+session kept every untouched net's wires and routed only the nets whose wires the ECO had
+removed, but it still visited every worker, taking about as long as a first iteration. The
+same call in the session that routed the design did the same. The router's single-step
+commands can run one iteration in a chosen rip-up mode, but after loading a database they know
+no markers, so a marker-driven step does nothing. Incremental routing after an ECO therefore
+costs about one first iteration (45 to 75 minutes here), which the flavour swaps avoid.
+
+Fewer power vias. A grid whose M1 to M2 vias stand every 0.54 um instead of every 46 nm
+(2.55 million cuts) was tried on R10's placement, to cut the router's fixed shapes. The IR
+estimate rose from 1.74 to 2.09% on VDD and from 1.91 to 2.37% on VSS, so it was not taken. On a
+small design the same change cut the router's iteration time by about 15%.
+
+Wire RC. flow/rc_correlation.tcl compares the placement and global-route estimates with R09's
+extraction net by net (runs/reports/r09_rc_correlation.txt). Long nets read 10 to 20% low in
+capacitance and Elmore delay, short nets 1.6 times high, and the two cancel in the design's
+total, so only the critical paths showed it. The fit in flow/layer_rc.tcl, now sourced by every
+stage that times on estimates, reads R09's global routes at -77.2 ps against the extracted
+-80.0 ps (platform values -30.2 ps). It is not yet checked at FF, and no run has used it through
+the repairs.
