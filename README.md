@@ -71,37 +71,47 @@ Closed:
 * Planned size: doc/plan.rst (Core size) gives the measured counts by unit and why the estimate of
   50,000 placed cells was low.
 
-In progress: run R10 (runs/r10_clock_grid_correlation.rst) takes the frozen RTL through the
+In progress: run R10 (runs/r10_clock_grid_correlation.rst) took the frozen RTL through the
 flow with the fixes that R09's reports called for: synthesis that keeps registers as written
 (for the rtl check), M8 straps at 5.4 um and the M5 pairs on the M3 track grid (IR drop, M3
 markers), padding in every legalisation, macros hung on the register tree with clock input
 buffers at the ports, and scan port buffers. Its stages up to routing ran with the scripts of
-commit 2fa6651. It reached global routing with no overflow at -30.0 ps at SS (TNS -53.8 ps,
-four endpoints at the free counts), and its router, running without a bound, left 25,657,
-4,508, 3,210 and 66 markers after its first four iterations, which took 47, 71, 53 and 29
-minutes on 12 threads (R09: 28,494 and 5,641 after two), and then 16 and 14 markers, and was at 13 in its seventh
-iteration when the session had to land. The stop ended the run before its ECO stage, finish and sign-off
-run, so R10 has no routed database.
+commit 2fa6651 and reached global routing with no overflow at -30.0 ps at SS on the platform's
+wire RC (TNS -53.8 ps). Its router ran twice without a bound on 12 threads and repeated itself
+exactly: 25,657, 4,508, 3,210 and 66 markers after its first four iterations (47, 71, 53 and 29
+minutes), then 16, 14 and 13, and 13 again in the seventh. The eighth iteration, the first of
+the stubborn-tile phase, had done 30% of its work in 17 minutes when the run was stopped
+at 4 h 26 min, so R10 has no routed database and no sign-off run.
+
+Since R09, and not yet through a whole run:
+
+* The repair stages time on wire RC fitted to R09's extraction (flow/layer_rc.tcl,
+  runs/reports/r09_rc_correlation.txt): R09's global routes read -77.2 ps against the
+  extracted -80.0 ps, where the platform values read -30.2 ps.
+* The ECO stage repairs setup by flavour swaps first, which keep every wire: on R09's routed
+  database -80.0 to -47.0 ps and TNS -2,105 to -120 ps with no routing.
+* Run R11 (commit 3ca9028) has started from a clean checkout with all of the above, the
+  free counts' clock buffers and the 5 ps hold margin; its figures are not in yet.
 
 Open (details and figures in signoff/pending and the run records):
 
-* Routing, DRC and LVS on R09's layout, whose router was bounded. R10 routes to convergence.
-* Setup and hold after routing: R09 missed by 80.0 ps and 1.9 ps on extracted wires. The ECO
-  stage repairs on the extraction; it has been run on R09's routed database up to the routing
-  step, not yet through it.
-* Slew: 443 pins over the limit and clock slew up to 125.9 ps at TT in R09.
-* IR drop 2.04% and 2.09% in R09; the new grid's estimate is 1.66%.
+* Routing, DRC and LVS. R09's router was bounded; R10's converged to 13 markers (M2 end-of-line
+  keep-out inside cells, M4 and M6 spacing) and then stalled, and its first three iterations
+  take nearly three hours. A profile puts 61% of the router's time in setting up each worker,
+  mostly costing fixed shapes, so the time follows the workers visited more than the markers.
+* Setup and hold after routing: R09 missed by 80.0 ps and 1.9 ps on extracted wires. The
+  worst paths are now the free counts; their 12 output registers get a clock buffer each in
+  the clock-tree stage (-48.8 to -26.1 ps when tried on R10's hold-stage database).
+* Slew: 443 pins over the limit and clock slew up to 125.9 ps at TT in R09. Slew and hold
+  repairs after routing need new cells and so an incremental route, which costs about one
+  first router iteration (45 to 75 minutes).
+* IR drop 2.04% and 2.09% in R09; the new grid's estimate on R10's placement is 1.74% and 1.91%.
 * The rtl check on a final netlist of the new synthesis.
-* The free counts are the worst paths of R10 from placement on (-30.0 ps on the global routes).
-  Their 12 output registers now get a clock buffer each in the clock-tree stage (useful skew,
-  -48.8 to -26.1 ps when tried on R10's hold-stage database); no run has used it yet.
-* Hold repair took 2,689 buffers in R10 against 31 in R09, as the port registers' clock spread grew
-  from 45 to 83 ps; 1,406 stand in front of load-queue registers. The hold stage's margin is now
-  5 ps, which took 1,140 buffers on R10's clock tree; no run has used it yet.
-* `make signoff` has not run from a clean checkout in one go. R09's router took about two hours
-  for two iterations, so one run within six hours depends on R10's routing.
-* CI now stops the flow at global placement (measured parts: global placement 4 min at 4 threads,
-  the checks about 6 min); the whole CI has not been timed since.
+* `make signoff` has not run from a clean checkout in one go. Before routing the flow takes
+  about 80 minutes and the router about four hours, so one run within six hours depends on a
+  faster route.
+* CI stops the flow at global placement; a clean-clone dry run with an empty HOME passed in 17
+  minutes.
 * The known weaknesses of the bench, the RTL and the models are listed in doc/plan.rst
   (Verification).
 
@@ -134,7 +144,7 @@ as signed off.
 |---|---|
 | `make ci` | The test command: `signoff run --only lock,design,bench,mutants,coverage` beside the flow to global placement, then the floorplan and scan check, `signoff run --early` on the global placement and the unit tests |
 | `make synth` / `make global-place` / `make place` | Synthesis; floorplan, power grid, scan swap, global placement, chain stitching and legalisation; design and timing repair (build/lopper_lsu/) |
-| `make cts` / `make hold` / `make global-route` / `make route` / `make eco` / `make finish` / `make gds` | Clock tree with setup repair, hold repair at SS and FF, global routing with setup and hold repair, detailed routing to convergence (`DRT_PASSES=N` bounds it for trials), repair on the extracted wires with incremental routing, fill and final views (database, DEF, netlist, SPEF) with `make final-timing` at SS and FF in both modes, GDS |
+| `make cts` / `make hold` / `make global-route` / `make route` / `make eco` / `make finish` / `make gds` | Clock tree with setup repair, hold repair at SS and FF, global routing with setup and hold repair, detailed routing to convergence (`DRT_PASSES=N` bounds it for trials), repair on the extracted wires (flavour swaps for setup, then slew, capacitance and hold with incremental routing; `ECO_SCOPE=swap` stops after the swaps), fill and final views (database, DEF, netlist, SPEF) with `make final-timing` at SS and FF in both modes, GDS |
 | `make ir-estimate` / `make route-markers` / `make synth-units` | Static IR drop of the placed database (an estimate with default activity), the router's markers classed by what they touch with a map, synthesis with the units kept for the cell counts by unit |
 | `make signoff` | Everything above from the committed files, then the whole sign-off run and the project's own scripts on the final views |
 | `make views` | Hand-off views in build/lopper_lsu/views/: the abstract LEF with the core's M7 tracks free, Liberty models at SS and FF, and copies of the GDS, netlist, SPEF and both mode SDCs |
