@@ -20,6 +20,7 @@ Stage             R10 (platform RC)      R11 (fitted RC)
 ================  =====================  =====================
 placement         -44.7 ps, TNS -187.0   -61.2 ps, TNS -145.3
 clock tree        -48.4 ps, TNS -199.7   -61.5 ps, TNS -136.8
+hold              --                     -61.7 ps, hold +4.6
 ================  =====================  =====================
 
 Placement inserted 2,613 buffers for slew and 344 for setup and resized 2,374 cells (1,239 of
@@ -29,8 +30,23 @@ them flavour swaps). The clock-tree stage's setup repair took the worst path fro
 register mean of about 380 ps, copy 0's banks 0 and 1 latest. Area after the tree is
 15,562 um2.
 
+The hold stage found 1,185 endpoints under its 5 ps margin and inserted 1,142 buffers (R10 at
+15 ps: 2,689), leaving hold at +4.6 ps and area at 15,678 um2.
+
 Stage times (logs/stage_times.txt of the run, 8 threads): floorplan 23 s, pdn 2 min 4 s,
-global placement 6 min 14 s, placement repair 29 min 50 s, clock tree 24 min 11 s.
+global placement 6 min 14 s, placement repair 29 min 50 s, clock tree 24 min 11 s, hold
+4 min 45 s.
+
+Pin access
+----------
+
+Windows of R10's layout routed alone (runs/reports/r10_pin_access_proxy.txt) show that the
+cells with four to six M1 inputs at 54 nm pitch (AO221, AO222, OA222, AO32, AO33, OA33) cause
+about half of the M2 end-of-line keep-out markers. Keeping them out of synthesis and the
+resizer cut those markers by about 55% after the first iteration and all markers by about 25%,
+but the router's time fell only where such cells are packed (20% in the second iteration of a
+hotspot window). Padding, a different seed and the router's pin-access options did not help.
+R11 was synthesised before these trials and still uses those cells.
 
 Checks on the new global placement: the floorplan and scan check passes 18 of 18 (SLVT 23.0%
 of 63,297 cells), and ``signoff run --early`` passes placement, exceptions, constrained and
