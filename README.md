@@ -90,8 +90,14 @@ Since R09, and not yet through a whole run:
   extracted -80.0 ps, where the platform values read -30.2 ps.
 * The ECO stage repairs setup by flavour swaps first, which keep every wire: on R09's routed
   database -80.0 to -47.0 ps and TNS -2,105 to -120 ps with no routing.
-* Run R11 (commit 3ca9028) has started from a clean checkout with all of the above, the
-  free counts' clock buffers and the 5 ps hold margin; its figures are not in yet.
+* Run R11 (commit 3ca9028, runs/r11_fitted_rc.rst) started from a clean checkout with all of
+  the above, the free counts' clock buffers and the 5 ps hold margin. On the fitted RC it reads
+  -61.5 ps after the clock tree (TNS -136.8 ps, seven endpoints, all at the free counts) and
+  hold +4.6 ps after the hold stage's 1,142 buffers. It had not reached routing at the landing.
+* Windows of R10's layout routed alone show that cells with four to six tightly spaced inputs
+  (AO221, AO222, OA222, AO32, AO33, OA33) cause about half of the M2 end-of-line keep-out
+  markers; avoiding them cut those by 55% but the router's time only in packed areas
+  (runs/reports/r10_pin_access_proxy.txt). Not yet in the flow.
 
 Open (details and figures in signoff/pending and the run records):
 
