@@ -200,7 +200,7 @@ count is reproducible. The last 13 markers did not move in iterations 6 and 7::
     eolKeepOut           6      0      0
 
 The eighth iteration, the first of the stubborn-tile phase, had done 30% of its work after 17
-minutes. At that pace the remaining 56 iterations could not end inside the session, so the run
+minutes. At that pace the remaining 56 iterations could not end in the time available, so the run
 was stopped at 4 h 26 min, before any database was written. R10 therefore still has no routed
 database, and no sign-off run.
 

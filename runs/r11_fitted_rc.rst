@@ -5,7 +5,7 @@ R11 takes the frozen RTL of commit 7a6d045 from a clean checkout of commit 3ca90
 ``THREADS=8``. Against R10 it adds the wire RC fitted to R09's extraction (flow/layer_rc.tcl)
 in every stage that times on estimates, a clock buffer on each of the 12 free-count output
 registers, the hold stage's 5 ps margin, the split global placement stage and the ECO stage
-that swaps flavours first. The run was still going when the session landed, so this record
+that swaps flavours first. The run was still going when this record was written, so it
 stops at the stage named below. Slack rests on the typical-only SRAM view, so it is an
 estimate.
 
