@@ -17,7 +17,7 @@ R07   216cc8f   detailed route   -117.8      -1,508      -235.3      0          
 R08   75df9d8   detailed place   -62.8       -604.5      --          4          --       15,173       r08_free_count_and_routing_layers.rst
 R09   0324987   sign-off run     -80.0       -2,105      -1.9        0          5,641    15,639       r09_first_signoff_run.rst
 R10   2fa6651   global route     -30.0       -53.8       +5.2        0          13       15,724       r10_clock_grid_correlation.rst
-R11   3ca9028   hold             -61.7       -136.8      +4.6        --         --       15,678       r11_fitted_rc.rst
+R11   3ca9028   global route     -6.9        -18.9       +5.0        0          --       15,678       r11_fitted_rc.rst
 ====  ========  ===============  ==========  ==========  ==========  =========  =======  ===========  =============================
 
 R01 used a stand-in netlist, R02 the RTL at LQ_DEPTH 48 (timed at global placement,
@@ -35,4 +35,4 @@ and its DRC figure is the router's markers after its second iteration. R10 is re
 up to global routing, with setup and hold at SS and FF on the global routes after their
 repair; its area is that of the hold stage, and its DRC figure is the router's markers when
 it stalled in its seventh iteration. R11 times on the wire RC fitted to R09's extraction,
-so its slack reads heavier than R10's at the same stage; it is recorded up to the hold stage, with hold at FF on placement estimates.
+so its slack reads heavier than R10's at the same stage; it is recorded up to global routing, with setup and hold after that stage's repair; its area is that of the hold stage.

@@ -21,6 +21,7 @@ Stage             R10 (platform RC)      R11 (fitted RC)
 placement         -44.7 ps, TNS -187.0   -61.2 ps, TNS -145.3
 clock tree        -48.4 ps, TNS -199.7   -61.5 ps, TNS -136.8
 hold              --                     -61.7 ps, hold +4.6
+global route      -30.0 ps, TNS -53.8    -6.9 ps, TNS -18.9
 ================  =====================  =====================
 
 Placement inserted 2,613 buffers for slew and 344 for setup and resized 2,374 cells (1,239 of
@@ -29,6 +30,13 @@ them flavour swaps). The clock-tree stage's setup repair took the worst path fro
 (``disp_lq_free[3]`` worst). The macros' clock pins stand from -15.6 to +49.1 ps about the
 register mean of about 380 ps, copy 0's banks 0 and 1 latest. Area after the tree is
 15,562 um2.
+
+On the global routes (no overflow, M2 61%, M4 54%, M7 1.3%) the fitted RC first read -42.9 ps
+and TNS -942.8 ps over 60 endpoints (worst ``parity_count[0]``). The stage's setup pass, which
+repairs the worst path and the slews, took it to -6.9 ps at ``disp_lq_free[5]`` (TNS -18.9 ps,
+220 cells resized, 149 of them flavour swaps), and its hold pass inserted 199 buffers for hold
++5.0 ps at FF. R10's -30.0 ps on the platform's values is not comparable, since those read
+R09's worst path 80 ps light. The global-route stage took 15 min 9 s.
 
 The hold stage found 1,185 endpoints under its 5 ps margin and inserted 1,142 buffers (R10 at
 15 ps: 2,689), leaving hold at +4.6 ps and area at 15,678 um2.

@@ -93,7 +93,8 @@ Since R09, and not yet through a whole run:
 * Run R11 (commit 3ca9028, runs/r11_fitted_rc.rst) started from a clean checkout with all of
   the above, the free counts' clock buffers and the 5 ps hold margin. On the fitted RC it reads
   -61.5 ps after the clock tree (TNS -136.8 ps, seven endpoints, all at the free counts) and
-  hold +4.6 ps after the hold stage's 1,142 buffers. It had not reached routing when these figures were written.
+  hold +4.6 ps after the hold stage's 1,142 buffers, and -6.9 ps (TNS -18.9 ps) with hold
+  +5.0 ps on its global routes, with no overflow. Its detailed routing has not started.
 * Windows of R10's layout routed alone show that cells with four to six tightly spaced inputs
   (AO221, AO222, OA222, AO32, AO33, OA33) cause about half of the M2 end-of-line keep-out
   markers; avoiding them cut those by 55% but the router's time only in packed areas
