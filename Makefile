@@ -5,6 +5,8 @@ export TERM := dumb
 THREADS ?= 8
 # Last iteration of the detailed router (-droute_end_iter) for trials; empty routes to convergence
 DRT_PASSES ?=
+# The router's first call stops after this iteration and saves its wires (see flow/route.tcl)
+DRT_CHUNK ?= 7
 # ECO stage: full, or swap for flavour swaps only (no new cells and no routing), for trials
 ECO_SCOPE ?= full
 PYTHON := /usr/bin/python3
@@ -18,7 +20,7 @@ include flow/flow.mk
 
 SIGNOFF_CONFIG := signoff/lopper_lsu.toml
 PNR_ENV = KIT_DIR=$(KIT_DIR) OUT=$(BUILD_DIR) NETLIST=$(BUILD_DIR)/synth.v SDC=$(SDC_FILES) \
-  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DRT_PASSES=$(DRT_PASSES) ECO_SCOPE=$(ECO_SCOPE)
+  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DRT_PASSES=$(DRT_PASSES) DRT_CHUNK=$(DRT_CHUNK) ECO_SCOPE=$(ECO_SCOPE)
 
 # Elapsed time and peak memory of every stage, appended to one file a build
 stage_timer = /usr/bin/time -a -o $(BUILD_DIR)/logs/stage_times.txt -f "$(1) $(THREADS) threads %e s %M kB"
@@ -51,7 +53,7 @@ $(BUILD_DIR)/stamps/global_route.sum: $(BUILD_DIR)/hold.odb flow/global_route.tc
 	$(content_stamp)
 $(BUILD_DIR)/stamps/route.sum: $(BUILD_DIR)/global_route_repaired.odb flow/route.tcl flow/read_kit.tcl FORCE
 	@mkdir -p $(BUILD_DIR)/stamps
-	@{ sha256sum $(filter-out FORCE,$^); echo "DRT_PASSES=$(DRT_PASSES)"; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "DRT_PASSES=$(DRT_PASSES) DRT_CHUNK=$(DRT_CHUNK)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(BUILD_DIR)/stamps/eco.sum: $(BUILD_DIR)/routed.odb flow/eco.tcl flow/read_kit.tcl $(SDC_FILES) FORCE
 	@mkdir -p $(BUILD_DIR)/stamps
@@ -108,9 +110,16 @@ global-route: $(BUILD_DIR)/global_route_repaired.odb
 $(BUILD_DIR)/global_route_repaired.odb: $(BUILD_DIR)/stamps/global_route.sum
 	$(call openroad_stage,global_route)
 
+# The router's second session, when its first stopped at DRT_CHUNK with markers left
 route: $(BUILD_DIR)/routed.odb
 $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/stamps/route.sum
-	$(call openroad_stage,route)
+	$(PNR_ENV) $(call stage_timer,route) openroad -exit -no_init -threads $(THREADS) flow/route.tcl > $(BUILD_DIR)/logs/route.log 2>&1 \
+	  || { tail -n 30 $(BUILD_DIR)/logs/route.log; exit 1; }
+	grep -E '^route:' $(BUILD_DIR)/logs/route.log
+	[ -f $@ ] || { $(PNR_ENV) $(call stage_timer,route_resume) openroad -exit -no_init -threads $(THREADS) flow/route.tcl \
+	  > $(BUILD_DIR)/logs/route_resume.log 2>&1 || { tail -n 30 $(BUILD_DIR)/logs/route_resume.log; exit 1; }; \
+	  grep -E '^route:' $(BUILD_DIR)/logs/route_resume.log; }
+	test -f $@
 
 eco: $(BUILD_DIR)/eco.odb
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/stamps/eco.sum
