@@ -57,7 +57,7 @@ $(BUILD_DIR)/stamps/route.sum: $(BUILD_DIR)/global_route_repaired.odb flow/route
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(BUILD_DIR)/stamps/eco.sum: $(BUILD_DIR)/routed.odb flow/eco.tcl flow/read_kit.tcl $(SDC_FILES) FORCE
 	@mkdir -p $(BUILD_DIR)/stamps
-	@{ sha256sum $(filter-out FORCE,$^); echo "scope $(ECO_SCOPE)"; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "scope $(ECO_SCOPE) DRT_PASSES=$(DRT_PASSES)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(BUILD_DIR)/stamps/finish.sum: $(BUILD_DIR)/eco.odb flow/finish.tcl flow/read_kit.tcl $(SDC_FILES) FORCE
 	$(content_stamp)

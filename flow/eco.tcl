@@ -132,7 +132,12 @@ puts "eco: [llength $changed] cells added, resized or moved, [dict size $touched
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(OUT)/reports/congestion_eco.rpt
 global_connect
 
-detailed_route -output_drc $::env(OUT)/reports/eco_route_drc.rpt -save_guide_updates -verbose 1
+# DRT_PASSES bounds the router here too, for trials
+set bound {}
+if {[info exists ::env(DRT_PASSES)] && $::env(DRT_PASSES) ne ""} {
+  set bound [list -droute_end_iter $::env(DRT_PASSES)]
+}
+detailed_route -output_drc $::env(OUT)/reports/eco_route_drc.rpt -save_guide_updates -verbose 1 {*}$bound
 write_db $::env(OUT)/eco.odb
 
 extract_and_read eco_after
