@@ -18,6 +18,7 @@ R08   75df9d8   detailed place   -62.8       -604.5      --          4          
 R09   0324987   sign-off run     -80.0       -2,105      -1.9        0          5,641    15,639       r09_first_signoff_run.rst
 R10   2fa6651   global route     -30.0       -53.8       +5.2        0          13       15,724       r10_clock_grid_correlation.rst
 R11   3ca9028   global route     -6.9        -18.9       +5.0        0          --       15,678       r11_fitted_rc.rst
+R12   9a34c56   global route     -40.2       -298.2      +5.0        0          --       15,893       r12_dense_pin_trial.rst
 ====  ========  ===============  ==========  ==========  ==========  =========  =======  ===========  =============================
 
 R01 used a stand-in netlist, R02 the RTL at LQ_DEPTH 48 (timed at global placement,
@@ -35,4 +36,4 @@ and its DRC figure is the router's markers after its second iteration. R10 is re
 up to global routing, with setup and hold at SS and FF on the global routes after their
 repair; its area is that of the hold stage, and its DRC figure is the router's markers when
 it stalled in its seventh iteration. R11 times on the wire RC fitted to R09's extraction,
-so its slack reads heavier than R10's at the same stage; it is recorded up to global routing, with setup and hold after that stage's repair; its area is that of the hold stage.
+so its slack reads heavier than R10's at the same stage; it is recorded up to global routing, with setup and hold after that stage's repair; its area is that of the hold stage. R12 is a trial without the dense-pin cells, on R11's settings otherwise, recorded up to global routing in the same way.
