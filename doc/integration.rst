@@ -48,9 +48,9 @@ Most input ports meet a hold buffer first, which hold repair at FF added in
 front of the ``BUFx2_ASAP7_75t_R`` port buffer. In run R09 the first cells of
 the north dispatch ports sit in the central gap of the macro row, more than
 50 um east of slot 0's pins, so those input wires are long. The SS model of that
-run gives the input pins up to 33.5 fF (``disp_src_tag[48]``), with a median
-of 13.4 fF on the north edge, 11.1 fF on the south edge and 10.9 fF on the
-west edge. The constraints assume a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF
+run gives the input pins up to 23.5 fF (``disp_src_tag[48]``), with a median
+of 3.9 fF on the north edge, 2.1 fF on the south edge and 0.9 fF on the west
+edge. The constraints assume a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF
 load on every port, so the chip's drivers must be checked against the model's
 capacitances.
 
@@ -117,8 +117,9 @@ Clock        Sinks                    Min (ps)  Mean (ps)  Max (ps)
 The port budgets count from the mean arrival at the block's registers. For
 them to hold, the chip's tree must deliver ``clk`` to the block's pin about
 523 ps ahead of the core registers that talk to the block, or the chip's
-timing must use the block's Liberty models, whose arcs include the delay. In the SS model of run R09, for
-example, ``iss_ld_valid[0]`` switches 606 ps after ``clk`` into 1.44 fF.
+timing must use the block's Liberty models, whose arcs include the delay. In the
+SS model of run R09, for example, ``iss_ld_valid[0]`` switches 571.5 ps after
+``clk`` into 1.44 fF.
 
 Resets
 ------
@@ -259,27 +260,102 @@ Hand-off views
 
 ``make views`` builds every view into ``build/lopper_lsu/views/`` from the
 committed files. It builds the final database and the GDS first when they are
-missing or out of date.
+missing or out of date, and ``make views-check`` then compares each timing
+model with the flat timing of the same database.
 
-=========================  ====================================  ===========================================
-View                       File                                  Made by
-=========================  ====================================  ===========================================
-Abstract                   ``lopper_lsu.lef``                    ``flow/views.tcl`` (slow session), from
-                                                                 the final database
-Timing model, SS           ``lopper_lsu_ss.lib``                 ``flow/views.tcl`` (``CORNER=slow``)
-Timing model, FF           ``lopper_lsu_ff.lib``                 ``flow/views.tcl`` (``CORNER=fast``)
-Layout                     ``final.gds``                         ``flow/gds.sh`` (``make gds``)
-Netlist                    ``final.v``                           ``flow/finish.tcl`` (``make finish``)
-Extracted wires            ``final.spef``                        ``flow/finish.tcl`` (``make finish``)
-Constraints                ``lopper_lsu.sdc``,                   Copied from ``constraints/``
-                           ``lopper_lsu_shift.sdc``
-=========================  ====================================  ===========================================
+=============================  ===========================  ==========================================
+View                           File                         Made by
+=============================  ===========================  ==========================================
+Abstract                       ``lopper_lsu.lef``           ``flow/views.tcl``, SS functional session
+Extracted wires, SS (max RC)   ``lopper_lsu_ss.spef``       ``flow/views.tcl``, SS functional session
+Extracted wires, FF (min RC)   ``lopper_lsu_ff.spef``       ``flow/views.tcl``, FF functional session
+Timing model, functional, SS   ``lopper_lsu_ss.lib``        ``flow/views.tcl``, SS functional session
+Timing model, functional, FF   ``lopper_lsu_ff.lib``        ``flow/views.tcl``, FF functional session
+Timing model, shift, SS        ``lopper_lsu_shift_ss.lib``  ``flow/views.tcl``, SS shift session
+Timing model, shift, FF        ``lopper_lsu_shift_ff.lib``  ``flow/views.tcl``, FF shift session
+Layout                         ``final.gds``                ``flow/gds.sh`` (``make gds``)
+Netlist                        ``final.v``                  ``flow/finish.tcl`` (``make finish``)
+Constraints                    ``lopper_lsu.sdc``,          Copied from ``constraints/``
+                               ``lopper_lsu_shift.sdc``
+=============================  ===========================  ==========================================
 
-Each timing model is written in a session of its own from the final database
-and its SPEF, with the functional constraints less their input drivers and
-with propagated clocks. There is no TT model and no shift-mode model. The
-macros have an abstract only, so their cells are empty in the GDS and the
-chip must merge the memory release's layout for ``fakeram7_256x32``. The
-netlist leaves out fill, decap and tap cells. Both SDC files source the SDC
-helpers of the sign-off command (``/opt/signoff/sdc.tcl``, for
-``at_mean_arrival``), so they read only where that command is installed.
+The functional session of each corner extracts the wires of the final
+database as the sign-off timing does, with ``extract_parasitics``, the
+platform's extraction rules and its via resistances, taking the max RC corner
+for SS and the min RC corner for FF. The ASAP7 rules hold a single process
+corner, so the two files carry the same values. On run R09's final database
+both files equal the sign-off run's own extractions of that layout line for
+line, apart from the date in their headers.
+
+Each timing model is written by ``write_timing_model`` in a session of its
+own, one corner and one mode, from the final database, the corner's SPEF and a
+copy of the mode's SDC with propagated clocks. With two corners loaded in one
+session the fast model took the slow delays, so each session loads one corner.
+The SDC copy leaves out ``set_driving_cell`` and ``set_load``, and the chip's
+timing supplies its own drivers and loads. The stand-in ``BUFx2_ASAP7_75t_R``
+on the clock port would add about 90 ps at SS to every arc. With the 10 fF
+port loads in place, ``write_timing_model`` kept them in the model. Each input
+pin's capacitance carried the 10 fF on top of its own, and the clock-to-output
+tables were built on arrivals that already held the output load, so a timer
+reading them at 10 fF counted it twice (about 30 ps at SS in shift mode on run
+R09, derates set aside). Written without the loads, the model read within
+4.2 ps of the flat timing at 10 fF, and its input capacitances are 10 fF lower
+(``disp_src_tag[48]`` 23.5 fF where the earlier SS model gave 33.5 fF).
+
+A model holds setup and hold against its clock pin with the clock tree inside, and clock-to-output tables over the load at the pin. A timer adds the
+pin's own capacitance, which is the block's wire to the pin, to the chip's
+load before it reads the table.
+
+In the shift models ``scan_en`` and ``test_mode`` have no arcs, since they are
+constant in that mode, and ``scan_out[0]`` and ``scan_out[1]`` have no
+clock-to-output arc. The flat timing of run R09 in shift finds no path to those
+two ports either. Chains 0 and 1 end on load-queue flops behind clock gates
+(``load_queue.entry_addr[677]`` and ``load_queue.entry_mask[117]``). With
+``scan_en`` at 1 the timer lists the CLK to GCLK arc of the load-queue clock
+gates as disabled by that constant, and it finds no path from those two flops
+at all. This is open, and how many other gated registers lose their shift
+checks the same way has not been counted.
+
+Model against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-check`` times the final database flat at each corner and in each
+mode (``scripts/port_timing.tcl``, one session each), from the same SPEF and
+the same SDC copy as the model. For every input it finds the setup and hold
+against each clock as ``write_timing_model`` defines them, with one search for
+each input. Setup is the data delay from the pin less the capture clock's
+delay plus the register's setup time, and hold is the reverse, each the worst
+over the registers that the input reaches. For every output it finds the delay
+from the clock edge. ``scripts/check_views.py`` compares these with the models, reading each
+clock-to-output table as a timer would, and prints the largest difference of
+each kind for each corner and mode with the worst ports. It fails when a port
+or an arc stands on one side only, when a report section is missing or when a
+line cannot be read.
+
+The figures below are from run R09's final database, an earlier layout that is
+not clean and not signed off, so they will change with the next routed
+layout. A negative difference means that the model is optimistic.
+
+===========  =============================  =============================  ===================================
+Corner/mode  Setup, model - flat            Hold, model - flat             Clock to output, model - flat
+===========  =============================  =============================  ===================================
+SS, func     -31.5 ps (``wake_tag[0]``)     -31.4 ps (``ld_addr[73]``)     -34.5 ps (``disp_iq_free[0]``)
+FF, func     -17.8 ps (``wake_tag[0]``)     -17.5 ps (``ld_addr[73]``)     -19.6 ps (``scan_out[6]``)
+SS, shift    -43.7 ps (``rst_n``)           -31.4 ps (``ld_addr[73]``)     -34.5 ps (``disp_iq_free[0]``)
+FF, shift    -40.2 ps (``rst_n``)           -17.5 ps (``ld_addr[73]``)     -19.6 ps (``scan_out[6]``)
+===========  =============================  =============================  ===================================
+
+The differences are the SDC's 5% derates, which ``write_timing_model`` sets
+aside. In a trial with the derates set to 1.0 in the flat timing, the
+functional model at SS matched it to 0.0 ps on all 1,291 arcs. The chip's
+timing should therefore derate the models' clock-to-output arcs and keep about
+5% of the block's path delay as margin on their setup and hold. The largest
+figure, ``rst_n`` in shift, comes from its long path through the reset bypass
+to the registers' synchronous resets.
+
+There is no TT model. The macros have an abstract only, so their cells are
+empty in the GDS and the chip must merge the memory release's layout for
+``fakeram7_256x32``. The netlist leaves out fill, decap and tap cells. Both
+SDC files source the SDC helpers of the sign-off command
+(``/opt/signoff/sdc.tcl``, for ``at_mean_arrival``), so they read only where
+that command is installed.

@@ -1,0 +1,125 @@
+# Flat timing of the final database at its ports, in the terms of the Liberty model
+set kit $::env(KIT_DIR)
+set corner_dir [dict get {slow . fast FF} $::env(CORNER)]
+foreach lib [lsort [glob $kit/lib/$corner_dir/*.lib]] {
+  read_liberty $lib
+}
+read_db $::env(DB)
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
+
+proc ps {seconds} {
+  return [sta::time_sta_ui $seconds]
+}
+
+# Keeps the largest value of each arc, as the model does
+proc keep {key value} {
+  global found
+  if {![dict exists $found $key] || $value > [dict get $found $key]} {
+    dict set found $key $value
+  }
+}
+
+set report [open $::env(REPORT) w]
+puts $report "# corner $::env(CORNER), [file tail $::env(MODE_SDC)], [file tail $::env(SPEF)], [file tail $::env(DB)]"
+
+# Ports
+puts $report {[ports]}
+set inputs {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  set direction [get_property $port direction]
+  if {[sta::is_clock_src [sta::get_port_pin $port]]} {
+    puts $report "$name $direction clock"
+  } else {
+    puts $report "$name $direction"
+    if {$direction eq "input"} {
+      lappend inputs $port
+    }
+  }
+}
+
+# Setup and hold of the inputs
+# The model's figure for one arc is the worst over every register that the input reaches: data
+# delay from the pin less the capture clock's delay plus the register's setup time, or the
+# reverse for hold. Each input gets a search of its own, as in write_timing_model. One search of
+# all inputs together lost paths where inputs share a cone, as rst_n does with every input in shift.
+set found [dict create]
+set unclocked 0
+foreach input $inputs {
+  set ends [find_timing_paths -from $input -path_delay min_max -group_path_count 100000000 -endpoint_path_count 1]
+  foreach end $ends {
+    set start [get_full_name [get_property $end startpoint]]
+    set endpoint [get_full_name [get_property $end endpoint]]
+    if {[$end is_output_delay]} {
+      error "port_timing: $start reaches the output $endpoint, and no such arc is compared"
+    }
+    set edge [$end target_clk_edge]
+    if {$edge eq "NULL"} {
+      incr unclocked
+      continue
+    }
+    set first [lindex [get_property $end points] 0]
+    if {[get_full_name [get_property $first pin]] ne $start} {
+      error "port_timing: the path from $start to $endpoint does not begin at its port"
+    }
+    set delay [expr {[ps [$end data_arrival_time]] - [get_property $first arrival]}]
+    set latency [ps [$end target_clk_delay]]
+    set margin [ps [$end margin]]
+    if {[$end min_max] eq "max"} {
+      set kind setup
+      set value [expr {$delay - $latency + $margin}]
+    } else {
+      set kind hold
+      set value [expr {$latency - $delay + $margin}]
+    }
+    set transition [dict get {^ rise v fall} [$edge transition]]
+    foreach source [[$edge clock] sources] {
+      keep [list $kind $start [get_full_name $source] $transition] $value
+    }
+  }
+}
+
+# Clock to output of the outputs, at the SDC's load
+# The launch edge is read from the path's tag, which names the clock and its edge.
+set ends [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000000 -endpoint_path_count 1]
+set loads [dict create]
+foreach end $ends {
+  set port [get_full_name [get_property $end endpoint]]
+  set tag [[$end path] tag]
+  if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^]) } $tag -> clock_name mark]} {
+    error "port_timing: no launching clock in the tag '$tag' of the path to $port"
+  }
+  set clock [sta::find_clock $clock_name]
+  set edge_time [ps [lindex [$clock waveform] [expr {$mark eq "^" ? 0 : 1}]]]
+  set value [expr {[ps [$end data_arrival_time]] - $edge_time}]
+  set transition [dict get {^ rise v fall} $mark]
+  foreach source [$clock sources] {
+    keep [list clock_to_output $port [get_full_name $source] $transition] $value
+  }
+  set object [get_ports $port]
+  dict set loads $port [sta::capacitance_sta_ui \
+    [expr {[sta::port_ext_pin_cap $object max] + [sta::port_ext_wire_cap $object max]}]]
+}
+
+# Report
+foreach kind {setup hold clock_to_output} {
+  puts $report "\[$kind\]"
+  dict for {key value} $found {
+    lassign $key arc port clock transition
+    if {$arc ne $kind} {
+      continue
+    }
+    set line [format "%s %s %s %.3f" $port $clock $transition $value]
+    if {$kind eq "clock_to_output"} {
+      append line [format " %.3f" [dict get $loads $port]]
+    }
+    puts $report $line
+  }
+}
+puts $report {[end]}
+close $report
+puts "port_timing: [dict size $found] arcs on [llength [get_ports *]] ports in $::env(REPORT),\
+  $unclocked path ends without a capture clock left out as in the model"

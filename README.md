@@ -154,7 +154,7 @@ as signed off.
 | `make cts` / `make hold` / `make global-route` / `make route` / `make eco` / `make finish` / `make gds` | Clock tree with setup repair, hold repair at SS and FF, global routing with setup and hold repair, detailed routing to convergence (`DRT_PASSES=N` bounds it for trials), repair on the extracted wires (flavour swaps for setup, then slew, capacitance and hold with incremental routing; `ECO_SCOPE=swap` stops after the swaps), fill and final views (database, DEF, netlist, SPEF) with `make final-timing` at SS and FF in both modes, GDS |
 | `make ir-estimate` / `make route-markers` / `make synth-units` | Static IR drop of the placed database (an estimate with default activity), the router's markers classed by what they touch with a map, synthesis with the units kept for the cell counts by unit |
 | `make signoff` | Everything above from the committed files, then the whole sign-off run and the project's own scripts on the final views |
-| `make views` | Hand-off views in build/lopper_lsu/views/: the abstract LEF with the core's M7 tracks free, Liberty models at SS and FF, and copies of the GDS, netlist, SPEF and both mode SDCs |
+| `make views` / `make views-check` | Hand-off views in build/lopper_lsu/views/: the abstract LEF with the core's M7 tracks free, SPEF at SS (max RC) and FF (min RC), Liberty models at SS and FF in func and shift, and copies of the GDS, netlist and both mode SDCs; then each model against the flat timing of the final database |
 | `make model` | The Murphi models of the ordering protocol and pipeline (outside CI) |
 | `make bench` | The testbench through `signoff run --only lock,design,bench` |
 | `make scan-sim` / `make reset-sim` / `make clock-report` | Scan shift through all eight chains and the four-state reset simulation on a netlist (default the placed one), clock arrival on the final database |
