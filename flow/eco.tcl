@@ -90,7 +90,10 @@ if {[info exists ::env(ECO_SCOPE)] && $::env(ECO_SCOPE) eq "swap"} {
 
 # The SPEF holds the wires of the routed nets, and the timer estimates a net that the repair
 # changes from its placement until the next extraction.
+# Setup that the swaps left is repaired with sizing and buffers here, since these nets are
+# routed again anyway (R11: -14.1 ps before, -8.3 ps after the swaps).
 repair_design
+repair_timing -setup -skip_pin_swap -repair_tns 100
 repair_timing -hold -skip_pin_swap -hold_margin 5 -repair_tns 100
 
 # Only new and resized cells move in legalisation. No padding is asked for here: the locked
