@@ -70,7 +70,14 @@ proc changed_cells {block before} {
 # Setup by threshold-voltage swaps first, which keep every wire. Pin swaps would leave the
 # routed wires on the old pins, so they are off here and below. The global router must be in
 # its incremental mode before any cell changes, since its callbacks mark the nets.
+# The router's saved guide updates leave some nets' guides short of their pins, and on R11
+# repair_design stopped at one of them (RSZ-0074, a guide that reaches one pin of two). The
+# global router therefore starts from the guides that the route stage started from, and the
+# repairs estimate the nets that they change from the placement until the next extraction.
+read_guides $::env(OUT)/route_guides.txt
 global_route -start_incremental
+est::set_parasitics_src placement
+
 repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp -skip_gate_cloning \
   -skip_buffering -repair_tns 100 -verbose
 report_corners swapped
