@@ -55,7 +55,7 @@ $(BUILD_DIR)/stamps/route.sum: $(BUILD_DIR)/global_route_repaired.odb flow/route
 	@mkdir -p $(BUILD_DIR)/stamps
 	@{ sha256sum $(filter-out FORCE,$^); echo "DRT_PASSES=$(DRT_PASSES) DRT_CHUNK=$(DRT_CHUNK)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(BUILD_DIR)/stamps/eco.sum: $(BUILD_DIR)/routed.odb $(BUILD_DIR)/route_guides.txt flow/eco.tcl flow/read_kit.tcl $(SDC_FILES) FORCE
+$(BUILD_DIR)/stamps/eco.sum: $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.spef $(BUILD_DIR)/route_guides.txt flow/eco.tcl flow/read_kit.tcl $(SDC_FILES) FORCE
 	@mkdir -p $(BUILD_DIR)/stamps
 	@{ sha256sum $(filter-out FORCE,$^); echo "scope $(ECO_SCOPE) DRT_PASSES=$(DRT_PASSES)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -120,6 +120,11 @@ $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/stamps/route.sum
 	  > $(BUILD_DIR)/logs/route_resume.log 2>&1 || { tail -n 30 $(BUILD_DIR)/logs/route_resume.log; exit 1; }; \
 	  grep -E '^route:' $(BUILD_DIR)/logs/route_resume.log; }
 	test -f $@
+
+# Extraction of the routed wires in a session of its own, for the ECO
+$(BUILD_DIR)/routed.spef: $(BUILD_DIR)/routed.odb flow/extract.tcl
+	$(PNR_ENV) openroad -exit -no_init -threads $(THREADS) flow/extract.tcl > $(BUILD_DIR)/logs/extract.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/logs/extract.log; exit 1; }
 
 $(BUILD_DIR)/route_guides.txt: $(BUILD_DIR)/routed.odb
 	@test -f $@ || { echo "$@ is missing, and make route writes it"; exit 1; }

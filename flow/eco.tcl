@@ -12,7 +12,7 @@ set_dont_use [concat [get_lib_cells *x1p*_ASAP7*] [get_lib_cells *xp*_ASAP7*] [g
 unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
 set block [ord::get_db_block]
 
-# Extracted wires, as the sign-off reads them, at both corners
+# Extracted wires at both corners, only once the database is written
 proc extract_and_read {name} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::env(OUT)/$name.spef
@@ -37,7 +37,11 @@ proc report_corners {label} {
   puts "$label: $violations slew and capacitance violations"
 }
 
-extract_and_read eco_before
+# Wires as routed, extracted in a session of their own, since extraction here would drop the
+# router's patches from the database that this stage writes
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(OUT)/routed.spef
+}
 report_corners before
 
 # Every cell as it stands (footprint, place and connections), so that the cells that the
