@@ -99,24 +99,24 @@ both clocks run at 10 ns, and register traffic is not supported there.
 
 Each clock has its own tree inside the block, so the chip sees a long
 insertion delay from each clock pin. The figures are from the clock report of
-run R09 on the final database with its extracted wires, at SS. They will
+run R11 on the final database with its extracted wires, at SS. They will
 change with every clock-tree run.
 
 ===========  =======================  ========  =========  ========
 Clock        Sinks                    Min (ps)  Mean (ps)  Max (ps)
 ===========  =======================  ========  =========  ========
-``clk``      Port registers (639)     493.2     523.2      538.5
-``clk``      Free registers (3,243)   485.2     525.3      540.3
-``clk``      Gated registers (4,048)  403.9     516.8      569.5
-``clk``      Clock gates (109)        303.3     401.6      429.0
-``clk``      Macros (16)              454.3     535.8      632.8
-``reg_clk``  Port registers (55)      150.6     154.1      155.5
-``reg_clk``  All registers (81)       148.4     153.5      155.5
+``clk``      Port registers (639)     349.1     373.2      407.3
+``clk``      Free registers (3,296)   349.1     377.7      407.3
+``clk``      Gated registers (4,048)  358.9     386.3      423.0
+``clk``      Clock gates (109)        246.7     280.1      305.4
+``clk``      Macros (16)              368.2     382.8      434.4
+``reg_clk``  Port registers (55)      139.3     143.1      145.8
+``reg_clk``  All registers (81)       139.3     142.8      145.8
 ===========  =======================  ========  =========  ========
 
 The port budgets count from the mean arrival at the block's registers. For
 them to hold, the chip's tree must deliver ``clk`` to the block's pin about
-523 ps ahead of the core registers that talk to the block, or the chip's
+373 ps ahead of the core registers that talk to the block, or the chip's
 timing must use the block's Liberty models, whose arcs include the delay. In the
 SS model of run R09, for example, ``iss_ld_valid[0]`` switches 571.5 ps after
 ``clk`` into 1.44 fF.

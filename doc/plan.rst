@@ -359,15 +359,18 @@ read paths out of them (22.9 ps) had a skew to give.
 The targets, on placement estimates at SS and then on the extracted final
 database, are:
 
-==========================================  ==================  ====================
-Figure                                      Target              Run R10, estimate
-==========================================  ==================  ====================
-Mean ``clk`` arrival at the port registers   420 ps at most      384 ps
-Port registers about their mean              within 50 ps        -44.4 to +39.0 ps
-Gated against free flops, mean               within 10 ps        385.8 and 385.2 ps
-Macro clock pins about the register mean     within 60 ps        -47.5 to +54.7 ps
-Clock slew at register and macro pins, TT    60 ps at most       not measured yet
-==========================================  ==================  ====================
+==========================================  ==================  ====================  ====================
+Figure                                      Target              Run R10, estimate     Run R11, extracted
+==========================================  ==================  ====================  ====================
+Mean ``clk`` arrival at the port registers   420 ps at most      384 ps                373.2 ps
+Port registers about their mean              within 50 ps        -44.4 to +39.0 ps     -24.1 to +34.1 ps
+Gated against free flops, mean               within 10 ps        385.8 and 385.2 ps    386.3 and 377.7 ps
+Macro clock pins about the register mean     within 60 ps        -47.5 to +54.7 ps     -14.2 to +52.0 ps
+Clock slew at register and macro pins, TT    60 ps at most       not measured yet      51.7 ps
+==========================================  ==================  ====================  ====================
+
+R11's figures come from the clock report on its final database with the extracted
+wires at SS, and the slew from its sign-off run at TT. Every target is met there.
 
 The sign-off command holds the port registers to 5% of the period (62.5 ps)
 around their mean and the clock pins to 60 ps of slew at TT, so the targets

@@ -17,7 +17,7 @@ R07   216cc8f   detailed route   -117.8      -1,508      -235.3      0          
 R08   75df9d8   detailed place   -62.8       -604.5      --          4          --       15,173       r08_free_count_and_routing_layers.rst
 R09   0324987   sign-off run     -80.0       -2,105      -1.9        0          5,641    15,639       r09_first_signoff_run.rst
 R10   2fa6651   global route     -30.0       -53.8       +5.2        0          13       15,724       r10_clock_grid_correlation.rst
-R11   3ca9028   global route     -6.9        -18.9       +5.0        0          --       15,678       r11_fitted_rc.rst
+R11   0c0a0fc   sign-off run     -5.3        -10.8       -5.2        0          0        15,633       r11_fitted_rc.rst
 R12   9a34c56   global route     -40.2       -298.2      +5.0        0          --       15,893       r12_dense_pin_trial.rst
 ====  ========  ===============  ==========  ==========  ==========  =========  =======  ===========  =============================
 
@@ -36,4 +36,4 @@ and its DRC figure is the router's markers after its second iteration. R10 is re
 up to global routing, with setup and hold at SS and FF on the global routes after their
 repair; its area is that of the hold stage, and its DRC figure is the router's markers when
 it stalled in its seventh iteration. R11 times on the wire RC fitted to R09's extraction,
-so its slack reads heavier than R10's at the same stage; it is recorded up to global routing, with setup and hold after that stage's repair; its area is that of the hold stage. R12 is a trial without the dense-pin cells, on R11's settings otherwise, recorded up to global routing in the same way.
+so its slack reads heavier than R10's at the same stage. It reached a whole sign-off run, whose setup at SS, hold at FF and router markers stand in its row, with the stock-cell and macro area of the final database (its stages to global routing ran at commit 3ca9028). R12 is a trial without the dense-pin cells, on R11's settings otherwise, recorded up to global routing, with setup and hold after that stage's repair and the area of the hold stage.

@@ -9,47 +9,50 @@ early. It is one flat level, `lopper_lsu`, closed on ASAP7 at 800 MHz (SS, 0.63 
 
 ![Layout](runs/layout.png)
 
-The picture is the final database of run R09 (RTL of commit 7a6d045), fill left out: macros in
+The picture is the final database of run R11 (RTL of commit 7a6d045), fill left out: macros in
 dark grey, issue-queue flops in red, load-queue flops in blue, predictor flops in green,
 register-port flops in ochre, and all other cells in light grey.
 
 ## Targets and results
 
-Figures come from run R09 (runs/r09_first_signoff_run.rst): the RTL of commit 7a6d045 taken stage by
-stage to GDS with the scripts of commit 0324987, then `make signoff THREADS=12 SIGNOFF_FLAGS=--record`,
-whose whole sign-off run gave **SIGNOFF FAIL** (21 checks passed; rtl, ir, lvs, clocks and
-electrical failed; routing, drc and slack open). The design is **not signed off**, and every miss
-stands in signoff/pending. The detailed router was bounded at its second iteration, so the layout is
-not clean. Slack rests on that route and on the typical-only SRAM view, so it is an estimate.
+Figures come from run R11 (runs/r11_fitted_rc.rst): the RTL of commit 7a6d045 taken from a clean
+checkout of commit 3ca9028 to global routing, then routed, given flavour swaps on its extracted wires
+and finished with the route, extraction and ECO scripts of commit 0c0a0fc, and a whole
+`signoff run --record`, which gave **SIGNOFF FAIL** (19 checks passed; rtl, ir, drc and clocks failed
+only because their pending rows no longer have a miss to cover; parasitics failed; routing, lvs,
+slack and electrical open). The design is **not signed off**, and every miss stands in
+signoff/pending. Slack rests on the typical-only SRAM view, so it is an estimate.
 
-| Target (specification) | Limit | Measured (R09) | Status |
+| Target (specification) | Limit | Measured (R11) | Status |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns | setup -80.0 ps in func at SS, 71 of 15,520 endpoints, TNS -2.105 ns; met at TT, FF and in shift | missed, estimate |
-| Hold at SS and FF | 8 ps uncertainty | -1.9 ps at FF on one macro address pin, func and shift; met at SS | missed, estimate |
-| Register-port clock | 10 ns, asynchronous | the sign-off run gives one worst slack for all clocks; paths from reg_clk into clk have 0.84 ns to spare at SS | open |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns | setup -5.3 ps in func at SS, 4 of 15,626 endpoints at the issue-queue free count, TNS 10.8 ps; met at TT, FF and in shift | missed, estimate |
+| Hold at SS and FF | 8 ps uncertainty | -5.2 ps at FF at 8 issue-queue scan inputs in both modes; removal -5.3 ps at the register-port reset synchroniser in shift; met at SS and TT | missed, estimate |
+| Register-port clock | 10 ns, asynchronous | reg_clk paths have 5.7 ns to spare at SS; its port registers lie within 3.8 ps of their mean of 143.1 ps | met |
 | Uncertainty, port budgets, drivers, loads, derates | as specified | sdc, constrained, exceptions pass | met |
-| Outline and utilization | 1.5:1, 46% at start | 1.497:1, 45.8% at global placement, core 218.32 x 145.80 um, die 220.48 x 147.96 um | met |
+| Outline and utilization | 1.5:1, 46% at start | 1.497:1, 45.9% at global placement, core 218.32 x 145.80 um, die 220.48 x 147.96 um (32,623 um2) | met |
 | Pin edges | dispatch and retire north, pipes south, wakeup west, register port east | all 737 signal pins on their edge | met |
-| Signal layers | M1 to M7, one M7 track in three to the core, M8 and M9 power | 1,149 of 3,445 M7 tracks reserved; M7 carries 1.6% of its capacity after global routing | met |
-| SLVT share | at most 35% of cells | 21.5% of placed cells (floorplan check) | met at placement |
-| Static IR drop | 2% per rail, 1.2 mW per macro | 2.04% on VDD, 2.09% on VSS | missed |
-| DRC, LVS | kit rules | router bounded at 5,641 markers; 244 shorts; 10 of 13 DRC rule groups fail in the sampled windows | missed |
-| Slew and clock slew | Liberty and sign-off limits | 443 pins over 0.32 ns at SS; clock slew up to 125.9 ps at TT against 60 ps | missed |
+| Signal layers | M1 to M7, one M7 track in three to the core, M8 and M9 power | 1,149 of 3,445 M7 tracks reserved; 3,687 um of wire on M7 | met |
+| SLVT share | at most 35% of cells | 22.9% of 69,370 placed cells (floorplan check on the final database) | met |
+| Static IR drop | 2% per rail, 1.2 mW per macro | 1.10% on VDD, 1.14% on VSS | met |
+| DRC | kit rules | no judged rule fails in the sampled windows | met in the sampled windows |
+| Routing and LVS | clean, no opens or shorts | router at 0 markers; 88 nets open, no short | missed |
+| Slew and clock slew | Liberty and sign-off limits | 123 pins over 0.32 ns at SS (worst 0.370 ns); clock slew 51.7 ps at TT against 60 ps | slew missed, clock slew met |
 | Prediction latency | at most 5 cycles | 5 cycles (bench FIGURE prediction_latency) | met |
 | Throughput | 4 dispatched, 5 issued, 2 searches a cycle | 4.0, peak 5, 2.0 (bench workload run) | met |
-| Size | about 50,000 placed cells | 65,644 placed, 62,888 at synthesis, LQ_DEPTH 32 at the floor of its range | over; the plan's estimate is corrected from the measured counts (doc/plan.rst, Core size) |
+| Size | about 50,000 placed cells | 69,370 placed, 62,593 at synthesis, LQ_DEPTH 32 at the floor of its range | over; the plan's estimate is corrected from the measured counts (doc/plan.rst, Core size) |
 | Bench, coverage, mutants, netlist bench | sign-off bars | bench 15 of 15 items; coverage 100% of lines and 99.5% of branches; mutants 29 of 30 and 19 of 20 caught; gatesim 22 of 22 on the final netlist | met |
-| Equivalence | synthesised and final netlists against the RTL | equiv passes; the rtl check finds 512 register next states that differ, because synthesis packed array words and merged registers (fixed in synthesis from commit ccaeb0f, 6 of 6 items on a floorplan database of the new netlist) | missed in R09 |
-| Scan chains | eight chains, 0 to 6 on clk and balanced, 7 on reg_clk | 1,041 to 1,042 flops on chains 0 to 6, 79 on chain 7 (floorplan check on the final database) | met |
-| Scan shift (own simulation) | every chain shifts a pattern through | 8 of 8 chains pass on the final netlist of R09 (2,244 shift cycles) | met |
-| Four-state reset (Icarus) | no control output unknown after reset | 12 of 12 checks pass on the final netlist of R09 | met |
-| Clock tree | built, port registers near their mean | clk port registers within 29.9 ps of their mean of 523 ps, reg_clk port registers within 3.6 ps of 154 ps, macros 454 to 633 ps (clock report on the extracted final database); the sign-off clocks check passes its port-register items and fails clock slew at TT | met for skew, slew missed |
+| Equivalence | synthesised and final netlists against the RTL | equiv 6 of 6; the rtl check has no miss left on the final netlist | met |
+| Scan chains | eight chains, 0 to 6 on clk and balanced, 7 on reg_clk | 1,048 to 1,049 flops on chains 0 to 6, 79 on chain 7 (floorplan check on the final database) | met |
+| Scan shift (own simulation) | every chain shifts a pattern through | 8 of 8 chains pass on the final netlist of R11 | met |
+| Four-state reset (Icarus) | no control output unknown after reset | 12 of 12 checks pass on the final netlist of R11 | met |
+| Clock tree | designed targets (doc/plan.rst, Clock tree) | clk port registers -24.1 to +34.1 ps about their mean of 373.2 ps, macros -14.2 to +52.0 ps about the register mean, gated and free flops 8.6 ps apart (clock report on the extracted final database) | met |
 
 ## State
 
-The last whole sign-off run is that of run R09 (above). RTL freeze is declared at commit 7a6d045
-(doc/plan.rst, RTL freeze), and the outline is frozen at R09's die. From here an RTL change needs a
-reason from a report, a review finding or a failing test, named in its commit message.
+The last whole sign-off run is that of run R11 (above); runs/signoff.csv holds its figures. RTL
+freeze is declared at commit 7a6d045 (doc/plan.rst, RTL freeze), and the outline is frozen at R09's
+die. From here an RTL change needs a reason from a report, a review finding or a failing test,
+named in its commit message.
 
 Closed:
 
@@ -62,63 +65,35 @@ Closed:
   fakeram7_256x32, training engine and sweep, register port with its synchronisers.
 * The testbench: eleven runs, the throughput and latency figures, every review finding covered.
   Coverage and mutants are in CI.
-* The flow from synthesis to GDS, one script a stage, with a database after each stage, a
-  post-route ECO stage, `make signoff` and `make views`. The floorplan, scan and SLVT check, the
-  clock report, and the scan shift and four-state reset simulations.
-* Timing correlation: the flow's own timing of the final database (`make final-timing`) equals the
-  sign-off's at SS and FF in both modes on R09's layout (runs/reports/r09_correlation.txt). The
-  finish stage had timed without its SPEF.
-* Planned size: doc/plan.rst (Core size) gives the measured counts by unit and why the estimate of
-  50,000 placed cells was low.
-
-In progress: run R10 (runs/r10_clock_grid_correlation.rst) took the frozen RTL through the
-flow with the fixes that R09's reports called for: synthesis that keeps registers as written
-(for the rtl check), M8 straps at 5.4 um and the M5 pairs on the M3 track grid (IR drop, M3
-markers), padding in every legalisation, macros hung on the register tree with clock input
-buffers at the ports, and scan port buffers. Its stages up to routing ran with the scripts of
-commit 2fa6651 and reached global routing with no overflow at -30.0 ps at SS on the platform's
-wire RC (TNS -53.8 ps). Its router ran twice without a bound on 12 threads and repeated itself
-exactly: 25,657, 4,508, 3,210 and 66 markers after its first four iterations (47, 71, 53 and 29
-minutes), then 16, 14 and 13, and 13 again in the seventh. The eighth iteration, the first of
-the stubborn-tile phase, had done 30% of its work in 17 minutes when the run was stopped
-at 4 h 26 min, so R10 has no routed database and no sign-off run.
-
-Since R09, and not yet through a whole run:
-
-* The repair stages time on wire RC fitted to R09's extraction (flow/layer_rc.tcl,
-  runs/reports/r09_rc_correlation.txt): R09's global routes read -77.2 ps against the
-  extracted -80.0 ps, where the platform values read -30.2 ps.
-* The ECO stage repairs setup by flavour swaps first, which keep every wire: on R09's routed
-  database -80.0 to -47.0 ps and TNS -2,105 to -120 ps with no routing.
-* Run R11 (commit 3ca9028, runs/r11_fitted_rc.rst) started from a clean checkout with all of
-  the above, the free counts' clock buffers and the 5 ps hold margin. On the fitted RC it reads
-  -61.5 ps after the clock tree (TNS -136.8 ps, seven endpoints, all at the free counts) and
-  hold +4.6 ps after the hold stage's 1,142 buffers, and -6.9 ps (TNS -18.9 ps) with hold
-  +5.0 ps on its global routes, with no overflow. Its detailed routing has not started.
-* Windows of R10's layout routed alone show that cells with four to six tightly spaced inputs
-  (AO221, AO222, OA222, AO32, AO33, OA33) cause about half of the M2 end-of-line keep-out
-  markers; avoiding them cut those by 55% but the router's time only in packed areas
-  (runs/reports/r10_pin_access_proxy.txt). Not yet in the flow.
+* The flow from synthesis to GDS, one script a stage, with a database after each stage, and
+  `make signoff`. The floorplan, scan and SLVT check, the clock report, and the scan shift and
+  four-state reset simulations, all passing on R11's final database.
+* Timing correlation: the wire RC fitted to R09's extraction (flow/layer_rc.tcl) read R11's
+  global routes at -6.9 ps where its extraction read -14.1 ps; `make final-timing` equals the
+  sign-off's setup at SS and hold at FF on R11's final database (-5.3 and -5.2 ps).
+* IR drop (1.10% and 1.14%), DRC in the sampled windows, the clock tree's targets and the rtl
+  check, all on R11.
+* Hand-off views: `make views` builds the abstract, SPEF at SS and FF, and Liberty models in
+  func and shift, and `make views-check` compares the models with flat timing (checked on R09's
+  final database; the models read 17.5 to 43.7 ps optimistic, which is the 5% derate that
+  write_timing_model leaves out).
 
 Open (details and figures in signoff/pending and the run records):
 
-* Routing, DRC and LVS. R09's router was bounded; R10's converged to 13 markers (M2 end-of-line
-  keep-out inside cells, M4 and M6 spacing) and then stalled, and its first three iterations
-  take nearly three hours. A profile puts 61% of the router's time in setting up each worker,
-  mostly costing fixed shapes, so the time follows the workers visited more than the markers.
-* Setup and hold after routing: R09 missed by 80.0 ps and 1.9 ps on extracted wires. The
-  worst paths are now the free counts; their 12 output registers get a clock buffer each in
-  the clock-tree stage (-48.8 to -26.1 ps when tried on R10's hold-stage database).
-* Slew: 443 pins over the limit and clock slew up to 125.9 ps at TT in R09. Slew and hold
-  repairs after routing need new cells and so an incremental route, which costs about one
-  first router iteration (45 to 75 minutes).
-* IR drop 2.04% and 2.09% in R09; the new grid's estimate on R10's placement is 1.74% and 1.91%.
-* The rtl check on a final netlist of the new synthesis.
-* `make signoff` has not run from a clean checkout in one go. Before routing the flow takes
-  about 80 minutes and the router about four hours, so one run within six hours depends on a
-  faster route.
-* CI stops the flow at global placement; a clean-clone dry run with an empty HOME passed in 17
-  minutes.
+* 88 open nets on R11's layout, although the router ended at 0 markers; the cause is not yet
+  traced.
+* Setup -5.3 ps, hold -5.2 ps and 123 slew misses, because only flavour swaps ran after
+  routing. The full ECO (sizing, buffers, hold, then incremental routing) stopped in
+  repair_design on R11 (RSZ-0074); the fix (the route stage's own guides) passed a trial
+  session and has not yet run as a whole stage.
+* Leaving the dense-pin cells out of synthesis (run R12, a trial to global routing) costs
+  33 ps at the free counts, so it was not taken.
+* `make signoff` has not run from a clean checkout in one go. On 12 threads the stages before
+  routing take about 80 minutes and the router 3 h 38 min (R11), so one run fits in about six
+  hours only without a stalled router. The route stage stops its first session after
+  iteration 7, saves the wires, and goes on in a new session when markers remain.
+* In shift, the timing models have no arc to scan_out[0] and scan_out[1], whose chains end
+  behind clock gates that the timer disables with scan_en at 1.
 * The known weaknesses of the bench, the RTL and the models are listed in doc/plan.rst
   (Verification).
 
@@ -151,7 +126,7 @@ as signed off.
 |---|---|
 | `make ci` | The test command: `signoff run --only lock,design,bench,mutants,coverage` beside the flow to global placement, then the floorplan and scan check, `signoff run --early` on the global placement and the unit tests |
 | `make synth` / `make global-place` / `make place` | Synthesis; floorplan, power grid, scan swap, global placement, chain stitching and legalisation; design and timing repair (build/lopper_lsu/) |
-| `make cts` / `make hold` / `make global-route` / `make route` / `make eco` / `make finish` / `make gds` | Clock tree with setup repair, hold repair at SS and FF, global routing with setup and hold repair, detailed routing to convergence (`DRT_PASSES=N` bounds it for trials), repair on the extracted wires (flavour swaps for setup, then slew, capacitance and hold with incremental routing; `ECO_SCOPE=swap` stops after the swaps), fill and final views (database, DEF, netlist, SPEF) with `make final-timing` at SS and FF in both modes, GDS |
+| `make cts` / `make hold` / `make global-route` / `make route` / `make eco` / `make finish` / `make gds` | Clock tree with setup repair, hold repair at SS and FF, global routing with setup and hold repair, detailed routing to convergence, its first session stopped after iteration `DRT_CHUNK` (default 7) and continued in a new one (`DRT_PASSES=N` bounds it for trials), repair on the extracted wires (flavour swaps for setup, then slew, capacitance and hold with incremental routing; `ECO_SCOPE=swap` stops after the swaps), fill and final views (database, DEF, netlist, SPEF) with `make final-timing` at SS and FF in both modes, GDS |
 | `make ir-estimate` / `make route-markers` / `make synth-units` | Static IR drop of the placed database (an estimate with default activity), the router's markers classed by what they touch with a map, synthesis with the units kept for the cell counts by unit |
 | `make signoff` | Everything above from the committed files, then the whole sign-off run and the project's own scripts on the final views |
 | `make views` / `make views-check` | Hand-off views in build/lopper_lsu/views/: the abstract LEF with the core's M7 tracks free, SPEF at SS (max RC) and FF (min RC), Liberty models at SS and FF in func and shift, and copies of the GDS, netlist and both mode SDCs; then each model against the flat timing of the final database |
