@@ -7,7 +7,7 @@ THREADS ?= 8
 DRT_PASSES ?=
 # The router's first call stops after this iteration and saves its wires (see flow/route.tcl)
 DRT_CHUNK ?= 7
-# ECO stage: full, or swap for flavour swaps only (no new cells and no routing), for trials
+# ECO stage: full, or swap for flavour swaps only (no new cells), for trials
 ECO_SCOPE ?= full
 PYTHON := /usr/bin/python3
 PYTHON_EXE ?= /opt/eda/bin/python3
@@ -55,7 +55,7 @@ $(BUILD_DIR)/stamps/route.sum: $(BUILD_DIR)/global_route_repaired.odb flow/route
 	@mkdir -p $(BUILD_DIR)/stamps
 	@{ sha256sum $(filter-out FORCE,$^); echo "DRT_PASSES=$(DRT_PASSES) DRT_CHUNK=$(DRT_CHUNK)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(BUILD_DIR)/stamps/eco.sum: $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.spef $(BUILD_DIR)/route_guides.txt flow/eco.tcl flow/read_kit.tcl $(SDC_FILES) FORCE
+$(BUILD_DIR)/stamps/eco.sum: $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.spef flow/eco.tcl flow/read_kit.tcl $(SDC_FILES) FORCE
 	@mkdir -p $(BUILD_DIR)/stamps
 	@{ sha256sum $(filter-out FORCE,$^); echo "scope $(ECO_SCOPE) DRT_PASSES=$(DRT_PASSES)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -125,9 +125,6 @@ $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/stamps/route.sum
 $(BUILD_DIR)/routed.spef: $(BUILD_DIR)/routed.odb flow/extract.tcl
 	$(PNR_ENV) openroad -exit -no_init -threads $(THREADS) flow/extract.tcl > $(BUILD_DIR)/logs/extract.log 2>&1 \
 	  || { tail -n 20 $(BUILD_DIR)/logs/extract.log; exit 1; }
-
-$(BUILD_DIR)/route_guides.txt: $(BUILD_DIR)/routed.odb
-	@test -f $@ || { echo "$@ is missing, and make route writes it"; exit 1; }
 
 eco: $(BUILD_DIR)/eco.odb
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/stamps/eco.sum

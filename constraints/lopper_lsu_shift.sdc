@@ -60,3 +60,10 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# Reset synchronisers
+# With test_mode at 1 the synchronisers' outputs are deselected and the resets come straight from the
+# ports, so the release of the synchronisers' own flops reaches no other register in this mode. We drop
+# their removal check, which the functional mode drops too.
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}] \
+  -to [get_pins {core_reset.stage*_q*/RESETN port_reset.stage*_q*/RESETN}]

@@ -147,7 +147,9 @@ After ``rst_n`` is released the core needs a short start.
   ``TABLE_DATA`` read waits for the sweep to end.
 
 With ``test_mode`` at 1 both internal resets follow their ports directly, so
-scan controls them.
+scan controls them. The shift constraints keep the hold check from each reset
+port to the flops that it then resets, and drop only the removal check at the
+synchronisers, whose outputs are not selected.
 
 Scan
 ----

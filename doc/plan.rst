@@ -325,7 +325,9 @@ scan flop (``SDFH``) after synthesis and stitched after placement into eight
 chains. Chains 0 to 6 hold the ``clk`` flops and are balanced, and chain 7
 holds the ``reg_clk`` flops, so no chain crosses a clock domain. No chain ends
 on the first stage of a synchroniser. With ``test_mode`` at 1 the reset
-synchronisers are bypassed, so scan controls the internal resets.
+synchronisers are bypassed, so scan controls the internal resets. The
+synchronisers' own flops then drive no other register, so shift drops their
+removal check, as the functional mode does.
 
 Clock gates (``ICGx1`` or larger, test enable on ``scan_en``) gate each
 issue-queue entry, each load-queue entry, the counters and the register file.

@@ -71,50 +71,50 @@ proc changed_cells {block before} {
   return $cells
 }
 
-# Setup by threshold-voltage swaps first, which keep every wire. Pin swaps would leave the
-# routed wires on the old pins, so they are off here and below. The global router must be in
-# its incremental mode before any cell changes, since its callbacks mark the nets.
-# The router's saved guide updates leave some nets' guides short of their pins, and on R11
-# repair_design stopped at one of them (RSZ-0074, a guide that reaches one pin of two). The
-# global router therefore starts from the guides that the route stage started from, and the
-# repairs estimate the nets that they change from the placement until the next extraction.
-read_guides $::env(OUT)/route_guides.txt
-global_route -start_incremental
+# The repairs run with no global routes loaded. The global router's incremental mode builds
+# the routes of a net from its routed wires, and on R11 the repairs stopped there (RSZ-0074 in
+# repair_design, GRT-0703 in repair_timing: no segment reaches the pin position). It also
+# destroyed the wires of every net that a swap touched, which left 88 nets open after a
+# swap-only ECO. Without guides the router holds no routes, and the repairs estimate the nets
+# that they change from the placement until the next extraction.
+foreach net [$block getNets] {
+  $net clearGuides
+}
 est::set_parasitics_src placement
 
-repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp -skip_gate_cloning \
-  -skip_buffering -repair_tns 100 -verbose
-report_corners swapped
-set moved [llength [changed_cells $block $before]]
-puts "eco: $moved cells changed other than by a flavour swap"
-
-# Slew, capacitance and hold need new or resized cells and so new wires. ECO_SCOPE=swap stops
-# after the swaps, for a trial that has no time for routing.
-if {[info exists ::env(ECO_SCOPE)] && $::env(ECO_SCOPE) eq "swap"} {
-  if {$moved > 0} {
-    error "eco: the swaps changed $moved footprints, which need routing"
-  }
-  write_db $::env(OUT)/eco.odb
-  puts "eco: swaps only, no routing"
-  exit
+# ECO_SCOPE=swap repairs setup by threshold-voltage swaps alone, for a trial. The full scope
+# repairs slew and capacitance, then setup by swaps, sizing and buffers, then hold. Pin swaps
+# would leave the routed wires on the old pins, so they are off.
+set scope full
+if {[info exists ::env(ECO_SCOPE)] && $::env(ECO_SCOPE) ne ""} {
+  set scope $::env(ECO_SCOPE)
 }
+if {$scope eq "swap"} {
+  repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp -skip_gate_cloning \
+    -skip_buffering -repair_tns 100 -verbose
+} elseif {$scope eq "full"} {
+  repair_design
+  report_corners design
+  repair_timing -setup -skip_pin_swap -repair_tns 100
+  report_corners setup
+  repair_timing -hold -skip_pin_swap -hold_margin 5 -repair_tns 100
+} else {
+  error "eco: ECO_SCOPE must be full or swap, not $scope"
+}
+report_corners repaired
 
-# The SPEF holds the wires of the routed nets, and the timer estimates a net that the repair
-# changes from its placement until the next extraction.
-# Setup that the swaps left is repaired with sizing and buffers here, since these nets are
-# routed again anyway (R11: -14.1 ps before, -8.3 ps after the swaps).
-repair_design
-repair_timing -setup -skip_pin_swap -repair_tns 100
-repair_timing -hold -skip_pin_swap -hold_margin 5 -repair_tns 100
-
-# Only new and resized cells move in legalisation. No padding is asked for here: the locked
-# cells would be checked against it, and on R09's database, placed without it, the check failed
-# (DPL-0011).
+# Only new and resized cells move in legalisation, and only they get a free site each side.
+# Global padding would hold the locked cells to it too, and on R09's database, placed without
+# it, the check failed (DPL-0011). Without any padding a new buffer abutted a flop on R11, and
+# the router stopped in its third iteration with no access point on the flop's SI pin
+# (DRT-1231), since the route stage had never seen two cells abut.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [lindex [cell_state $inst] 0]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    dpl::set_padding_inst $inst 1 1
   }
 }
 detailed_placement -max_displacement {40 20}
@@ -143,8 +143,20 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [llength $changed] cells added, resized or moved, [dict size $touched] nets to route again"
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(OUT)/reports/congestion_eco.rpt
+# Guides for the nets to route again, on the route stage's layer adjustments. The global router
+# leaves the routed wires in place.
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.15
+global_route -allow_congestion -congestion_report_file $::env(OUT)/reports/congestion_eco.rpt
 global_connect
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "eco: $unrouted nets without wires before detailed routing"
 
 # DRT_PASSES bounds the router here too, for trials
 set bound {}

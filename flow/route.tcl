@@ -43,7 +43,6 @@ if {$resume} {
 } else {
   file delete -force $chunk_db $chunk_stamp
   read_db $out/global_route_repaired.odb
-  write_guides $out/route_guides.txt
 }
 set_thread_count $::env(THREADS)
 set_routing_layers -signal M2-M7 -clock M4-M7
