@@ -3,12 +3,13 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 export TERM := dumb
 THREADS ?= 8
+# Detailed routing, extraction, the ECO and finish run on more threads (R11 and R13). A result
+# repeats exactly only at the same count, so each stage keeps its own.
+ROUTE_THREADS ?= 12
 # Last iteration of the detailed router (-droute_end_iter) for trials; empty routes to convergence
 DRT_PASSES ?=
 # The router's first call stops after this iteration and saves its wires (see flow/route.tcl)
 DRT_CHUNK ?= 7
-# ECO stage: full, or swap for flavour swaps only (no new cells), for trials
-ECO_SCOPE ?= full
 PYTHON := /usr/bin/python3
 PYTHON_EXE ?= /opt/eda/bin/python3
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -20,7 +21,7 @@ include flow/flow.mk
 
 SIGNOFF_CONFIG := signoff/lopper_lsu.toml
 PNR_ENV = KIT_DIR=$(KIT_DIR) OUT=$(BUILD_DIR) NETLIST=$(BUILD_DIR)/synth.v SDC=$(SDC_FILES) \
-  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DRT_PASSES=$(DRT_PASSES) DRT_CHUNK=$(DRT_CHUNK) ECO_SCOPE=$(ECO_SCOPE)
+  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DRT_PASSES=$(DRT_PASSES) DRT_CHUNK=$(DRT_CHUNK)
 
 # Elapsed time and peak memory of every stage, appended to one file a build
 stage_timer = /usr/bin/time -a -o $(BUILD_DIR)/logs/stage_times.txt -f "$(1) $(THREADS) threads %e s %M kB"
@@ -57,7 +58,7 @@ $(BUILD_DIR)/stamps/route.sum: $(BUILD_DIR)/global_route_repaired.odb flow/route
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(BUILD_DIR)/stamps/eco.sum: $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.spef flow/eco.tcl flow/read_kit.tcl $(SDC_FILES) FORCE
 	@mkdir -p $(BUILD_DIR)/stamps
-	@{ sha256sum $(filter-out FORCE,$^); echo "scope $(ECO_SCOPE) DRT_PASSES=$(DRT_PASSES)"; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "DRT_PASSES=$(DRT_PASSES)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(BUILD_DIR)/stamps/finish.sum: $(BUILD_DIR)/eco.odb flow/finish.tcl flow/read_kit.tcl $(SDC_FILES) FORCE
 	$(content_stamp)
@@ -109,6 +110,8 @@ $(BUILD_DIR)/hold.odb: $(BUILD_DIR)/stamps/hold.sum
 global-route: $(BUILD_DIR)/global_route_repaired.odb
 $(BUILD_DIR)/global_route_repaired.odb: $(BUILD_DIR)/stamps/global_route.sum
 	$(call openroad_stage,global_route)
+
+$(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.spef $(BUILD_DIR)/eco.odb $(BUILD_DIR)/final.odb: private THREADS = $(ROUTE_THREADS)
 
 # The router's second session, when its first stopped at DRT_CHUNK with markers left
 route: $(BUILD_DIR)/routed.odb
@@ -190,7 +193,7 @@ clock-report: $(BUILD_DIR)/final.odb
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.odb
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --placed $(BUILD_DIR)/final.odb $(BUILD_DIR) || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) scan-sim NETLIST=$(BUILD_DIR)/final.v || status=1; \

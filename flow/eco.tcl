@@ -82,32 +82,22 @@ foreach net [$block getNets] {
 }
 est::set_parasitics_src placement
 
-# ECO_SCOPE=swap repairs setup by threshold-voltage swaps alone, for a trial. The full scope
-# repairs slew and capacitance, then setup by swaps, sizing and buffers, then hold. Pin swaps
-# would leave the routed wires on the old pins, so they are off.
-set scope full
-if {[info exists ::env(ECO_SCOPE)] && $::env(ECO_SCOPE) ne ""} {
-  set scope $::env(ECO_SCOPE)
-}
-if {$scope eq "swap"} {
-  repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp -skip_gate_cloning \
-    -skip_buffering -repair_tns 100 -verbose
-} elseif {$scope eq "full"} {
-  repair_design
-  report_corners design
-  repair_timing -setup -skip_pin_swap -repair_tns 100
-  report_corners setup
-  repair_timing -hold -skip_pin_swap -hold_margin 5 -repair_tns 100
-} else {
-  error "eco: ECO_SCOPE must be full or swap, not $scope"
-}
+# Slew and capacitance first, then setup by swaps, sizing and buffers, then hold. Pin swaps
+# would leave the routed wires on the old pins, so they are off. A trial that began with the
+# swaps crashed in the global router's callback on the first swap (signal 11 in addDirtyNet),
+# while after repair_design the same swaps ran.
+repair_design
+report_corners design
+repair_timing -setup -skip_pin_swap -repair_tns 100
+report_corners setup
+repair_timing -hold -skip_pin_swap -hold_margin 5 -repair_tns 100
 report_corners repaired
 
 # Only new and resized cells move in legalisation, and only they get a free site each side.
 # Global padding would hold the locked cells to it too, and on R09's database, placed without
-# it, the check failed (DPL-0011). Without any padding a new buffer abutted a flop on R11, and
-# the router stopped in its third iteration with no access point on the flop's SI pin
-# (DRT-1231), since the route stage had never seen two cells abut.
+# it, the check failed (DPL-0011). Without any padding the router stopped on R11 in its third
+# iteration with no access point on a flop's SI pin (DRT-1231). We put that down to a new cell
+# abutting the flop, since no two cells abut after the route stage.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [lindex [cell_state $inst] 0]
@@ -143,6 +133,15 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [llength $changed] cells added, resized or moved, [dict size $touched] nets to route again"
+
+# With no footprint changed every wire stays, and the router would sweep the whole die for nothing
+if {[dict size $touched] == 0} {
+  write_db $::env(OUT)/eco.odb
+  extract_and_read eco_after
+  report_corners after
+  exit
+}
+
 # Guides for the nets to route again, on the route stage's layer adjustments. The global router
 # leaves the routed wires in place.
 set_global_routing_layer_adjustment M2 0.55

@@ -26,7 +26,7 @@ signoff/pending. Slack rests on the typical-only SRAM view, so it is an estimate
 | Target (specification) | Limit | Measured (R11) | Status |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1.25 ns | setup -5.3 ps in func at SS, 4 of 15,626 endpoints at the issue-queue free count, TNS 10.8 ps; met at TT, FF and in shift | missed, estimate |
-| Hold at SS and FF | 8 ps uncertainty | -5.2 ps at FF at 8 issue-queue scan inputs in both modes; removal -5.3 ps at the register-port reset synchroniser in shift; met at SS and TT | missed, estimate |
+| Hold at SS and FF | 8 ps uncertainty | -5.2 ps at FF at 8 issue-queue scan inputs in both modes; removal -5.3 ps at the register-port reset synchroniser in shift, a check that the shift constraints have dropped since; met at SS and TT | missed, estimate |
 | Register-port clock | 10 ns, asynchronous | reg_clk paths have 5.7 ns to spare at SS; its port registers lie within 3.8 ps of their mean of 143.1 ps | met |
 | Uncertainty, port budgets, drivers, loads, derates | as specified | sdc, constrained, exceptions pass | met |
 | Outline and utilization | 1.5:1, 46% at start | 1.497:1, 45.9% at global placement, core 218.32 x 145.80 um, die 220.48 x 147.96 um (32,623 um2) | met |
@@ -80,18 +80,25 @@ Closed:
 
 Open (details and figures in signoff/pending and the run records):
 
-* 88 open nets on R11's layout, although the router ended at 0 markers; the cause is not yet
-  traced.
-* Setup -5.3 ps, hold -5.2 ps and 123 slew misses, because only flavour swaps ran after
-  routing. The full ECO (sizing, buffers, hold, then incremental routing) stopped in
-  repair_design on R11 (RSZ-0074); the fix (the route stage's own guides) passed a trial
-  session and has not yet run as a whole stage.
+* R11's 88 open nets were made by its swap-only ECO and not by the router. The routed database
+  has their wires. The global router's incremental mode destroyed them when swaps touched the
+  nets, and that scope wrote its database without routing (runs/r13_full_eco.rst).
+* Setup -5.3 ps, hold -5.2 ps and 123 slew misses on R11, because only flavour swaps ran after
+  routing. The ECO stage now repairs with no global routes loaded, since with them the resizer
+  stopped (RSZ-0074, GRT-0703). It then routes the changed nets from a fresh global route. Run
+  R13 takes it through R11's routed database. Its resizer read +0.1 ps setup, +5.0 ps hold
+  and no slew miss before routing. Its first routing attempt stopped in the third iteration
+  (DRT-1231, a flop pin without access beside a new buffer). New cells are now padded, and the
+  second attempt was still routing at this commit.
+* The removal miss in shift (-5.3 ps at the register port's reset synchroniser) is gone from
+  the constraints, since test_mode deselects the synchronisers' outputs in that mode.
 * Leaving the dense-pin cells out of synthesis (run R12, a trial to global routing) costs
   33 ps at the free counts, so it was not taken.
-* `make signoff` has not run from a clean checkout in one go. On 12 threads the stages before
-  routing take about 80 minutes and the router 3 h 38 min (R11), so one run fits in about six
-  hours only without a stalled router. The route stage stops its first session after
-  iteration 7, saves the wires, and goes on in a new session when markers remain.
+* `make signoff` has not run from a clean checkout in one go, and as the stages stand it
+  would not fit in six hours. The stages before routing take about 85 minutes on 8 threads,
+  the router 3 h 38 min on 12 (R11), and the ECO's routing about two hours. The ECO's router
+  sweeps the whole die in its first iteration (49 min) however few nets changed (R13), and
+  the sign-off run takes about 40 minutes.
 * In shift, the timing models have no arc to scan_out[0] and scan_out[1], whose chains end
   behind clock gates that the timer disables with scan_en at 1.
 * The known weaknesses of the bench, the RTL and the models are listed in doc/plan.rst
@@ -126,7 +133,7 @@ as signed off.
 |---|---|
 | `make ci` | The test command: `signoff run --only lock,design,bench,mutants,coverage` beside the flow to global placement, then the floorplan and scan check, `signoff run --early` on the global placement and the unit tests |
 | `make synth` / `make global-place` / `make place` | Synthesis; floorplan, power grid, scan swap, global placement, chain stitching and legalisation; design and timing repair (build/lopper_lsu/) |
-| `make cts` / `make hold` / `make global-route` / `make route` / `make eco` / `make finish` / `make gds` | Clock tree with setup repair, hold repair at SS and FF, global routing with setup and hold repair, detailed routing to convergence, its first session stopped after iteration `DRT_CHUNK` (default 7) and continued in a new one (`DRT_PASSES=N` bounds it for trials), repair on the extracted wires (flavour swaps for setup, then slew, capacitance and hold with incremental routing; `ECO_SCOPE=swap` stops after the swaps), fill and final views (database, DEF, netlist, SPEF) with `make final-timing` at SS and FF in both modes, GDS |
+| `make cts` / `make hold` / `make global-route` / `make route` / `make eco` / `make finish` / `make gds` | Clock tree with setup repair, hold repair at SS and FF, global routing with setup and hold repair, detailed routing to convergence, its first session stopped after iteration `DRT_CHUNK` (default 7) and continued in a new one (`DRT_PASSES=N` bounds it for trials), repair of slew, capacitance, setup and hold on the extracted wires, then routing of the changed nets; routing, extraction, the ECO and finish run on `ROUTE_THREADS` (default 12), the other stages on `THREADS` (default 8), fill and final views (database, DEF, netlist, SPEF) with `make final-timing` at SS and FF in both modes, GDS |
 | `make ir-estimate` / `make route-markers` / `make synth-units` | Static IR drop of the placed database (an estimate with default activity), the router's markers classed by what they touch with a map, synthesis with the units kept for the cell counts by unit |
 | `make signoff` | Everything above from the committed files, then the whole sign-off run and the project's own scripts on the final views |
 | `make views` / `make views-check` | Hand-off views in build/lopper_lsu/views/: the abstract LEF with the core's M7 tracks free, SPEF at SS (max RC) and FF (min RC), Liberty models at SS and FF in func and shift, and copies of the GDS, netlist and both mode SDCs; then each model against the flat timing of the final database |
