@@ -68,8 +68,28 @@ each side. We take a new cell abutting that flop to be the cause, because the ro
 its access patterns for cells in a row together and had met no abutting cells before. The
 flop's neighbours were not inspected, since the stage wrote no database. The ECO now gives
 each new or resized cell a free site each side in legalisation, while the locked cells keep
-none. The second attempt repeated the repairs exactly (the same 360 cells and 994 nets), and
-legalisation with the padding passed its placement check.
+none.
+
+Second routing attempt
+----------------------
+
+The second attempt repeated the repairs exactly (the same 360 cells and 994 nets), and
+legalisation with the padding passed its placement check. The router's counts came out close
+to the first attempt's, so the padding did not change how much work the routing is:
+
+=========  ==============  ==============
+Iteration  First attempt   Second attempt
+=========  ==============  ==============
+0          6,360, 49 min   6,265, 57 min
+1          828, 50 min     852, 51 min
+2          stopped         running
+=========  ==============  ==============
+
+The second attempt's iteration 0 ran partly beside a clean-checkout trial (below), which
+accounts for some of its extra time. After iteration 1 the markers are mostly metal spacing on
+M1 and M2 (520) and M2 end-of-line keep-out (75), with 86 shorts. The attempt was still in
+its third iteration when this record was committed, and the session's end stops it, so
+finish, GDS and the sign-off run on R13 are not yet done.
 
 The swap-only scope is gone
 ---------------------------

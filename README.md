@@ -68,6 +68,8 @@ Closed:
 * The flow from synthesis to GDS, one script a stage, with a database after each stage, and
   `make signoff`. The floorplan, scan and SLVT check, the clock report, and the scan shift and
   four-state reset simulations, all passing on R11's final database.
+* A clean checkout of commit c96fa51 on 8 threads rebuilt R11's synthesised netlist and its
+  floorplan, power-grid and global-placement databases byte for byte (runs/r13_full_eco.rst).
 * Timing correlation: the wire RC fitted to R09's extraction (flow/layer_rc.tcl) read R11's
   global routes at -6.9 ps where its extraction read -14.1 ps; `make final-timing` equals the
   sign-off's setup at SS and hold at FF on R11's final database (-5.3 and -5.2 ps).
@@ -88,8 +90,9 @@ Open (details and figures in signoff/pending and the run records):
   stopped (RSZ-0074, GRT-0703). It then routes the changed nets from a fresh global route. Run
   R13 takes it through R11's routed database. Its resizer read +0.1 ps setup, +5.0 ps hold
   and no slew miss before routing. Its first routing attempt stopped in the third iteration
-  (DRT-1231, a flop pin without access beside a new buffer). New cells are now padded, and the
-  second attempt was still routing at this commit.
+  (DRT-1231, a flop pin without access, put down to a new cell abutting it). New cells are now
+  padded. The second attempt was in its third routing iteration (852 markers after the second)
+  at this commit, so R13 has no finished database and no sign-off run yet.
 * The removal miss in shift (-5.3 ps at the register port's reset synchroniser) is gone from
   the constraints, since test_mode deselects the synchronisers' outputs in that mode.
 * Leaving the dense-pin cells out of synthesis (run R12, a trial to global routing) costs
