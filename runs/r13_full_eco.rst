@@ -82,14 +82,17 @@ Iteration  First attempt   Second attempt
 =========  ==============  ==============
 0          6,360, 49 min   6,265, 57 min
 1          828, 50 min     852, 51 min
-2          stopped         running
+2          stopped         676, 27 min
+3          --              running
 =========  ==============  ==============
 
 The second attempt's iteration 0 ran partly beside a clean-checkout trial (below), which
-accounts for some of its extra time. After iteration 1 the markers are mostly metal spacing on
-M1 and M2 (520) and M2 end-of-line keep-out (75), with 86 shorts. The attempt was still in
-its third iteration when this record was committed, and the session's end stops it, so
-finish, GDS and the sign-off run on R13 are not yet done.
+accounts for some of its extra time. After iteration 2 the markers are mostly metal spacing on
+M1 and M2 (173 and 343) and M2 end-of-line keep-out (51), with 41 shorts. The 173 on M1 stood
+unchanged from iteration 1. The route stage had M1 spacing markers too (54 in one early
+iteration), and its later iterations cleared them, but whether the ECO's later iterations do
+was not seen. The attempt was in iteration 3 when this record was committed, and
+the session's end stops it, so finish, GDS and the sign-off run on R13 are not yet done.
 
 The swap-only scope is gone
 ---------------------------
