@@ -91,8 +91,8 @@ accounts for some of its extra time. After iteration 2 the markers are mostly me
 M1 and M2 (173 and 343) and M2 end-of-line keep-out (51), with 41 shorts. The 173 on M1 stood
 unchanged from iteration 1. The route stage had M1 spacing markers too (54 in one early
 iteration), and its later iterations cleared them, but whether the ECO's later iterations do
-was not seen. The attempt was in iteration 3 when this record was committed, and
-the session's end stops it, so finish, GDS and the sign-off run on R13 are not yet done.
+was not seen. The attempt was in iteration 3 when this record was committed and was stopped
+there, so finish, GDS and the sign-off run on R13 are not yet done.
 
 The swap-only scope is gone
 ---------------------------
