@@ -42,21 +42,21 @@ $(BUILD_DIR)/stamps/floorplan.sum: $(BUILD_DIR)/synth.v $(SDC_FILES) flow/floorp
 	$(content_stamp)
 $(BUILD_DIR)/stamps/pdn.sum: $(BUILD_DIR)/floorplan.odb flow/pdn.tcl flow/grid.tcl FORCE
 	$(content_stamp)
-$(BUILD_DIR)/stamps/global_place.sum: $(BUILD_DIR)/pdn.odb flow/global_place.tcl flow/scan_replace.tcl flow/scan_stitch.tcl $(SDC_FILES) FORCE
+$(BUILD_DIR)/stamps/global_place.sum: $(BUILD_DIR)/pdn.odb flow/global_place.tcl flow/scan_replace.tcl flow/scan_stitch.tcl flow/layer_rc.tcl $(SDC_FILES) FORCE
 	$(content_stamp)
-$(BUILD_DIR)/stamps/place.sum: $(BUILD_DIR)/global_place.odb flow/place.tcl $(SDC_FILES) FORCE
+$(BUILD_DIR)/stamps/place.sum: $(BUILD_DIR)/global_place.odb flow/place.tcl flow/layer_rc.tcl $(SDC_FILES) FORCE
 	$(content_stamp)
-$(BUILD_DIR)/stamps/cts.sum: $(BUILD_DIR)/placed.odb flow/cts.tcl flow/read_kit.tcl $(SDC_FILES) FORCE
+$(BUILD_DIR)/stamps/cts.sum: $(BUILD_DIR)/placed.odb flow/cts.tcl flow/read_kit.tcl flow/layer_rc.tcl $(SDC_FILES) FORCE
 	$(content_stamp)
-$(BUILD_DIR)/stamps/hold.sum: $(BUILD_DIR)/cts.odb flow/hold.tcl flow/read_kit.tcl $(SDC_FILES) FORCE
+$(BUILD_DIR)/stamps/hold.sum: $(BUILD_DIR)/cts.odb flow/hold.tcl flow/read_kit.tcl flow/layer_rc.tcl $(SDC_FILES) FORCE
 	$(content_stamp)
-$(BUILD_DIR)/stamps/global_route.sum: $(BUILD_DIR)/hold.odb flow/global_route.tcl flow/read_kit.tcl $(SDC_FILES) FORCE
+$(BUILD_DIR)/stamps/global_route.sum: $(BUILD_DIR)/hold.odb flow/global_route.tcl flow/read_kit.tcl flow/layer_rc.tcl $(SDC_FILES) FORCE
 	$(content_stamp)
 $(BUILD_DIR)/stamps/route.sum: $(BUILD_DIR)/global_route_repaired.odb flow/route.tcl flow/read_kit.tcl FORCE
 	@mkdir -p $(BUILD_DIR)/stamps
 	@{ sha256sum $(filter-out FORCE,$^); echo "DRT_PASSES=$(DRT_PASSES) DRT_CHUNK=$(DRT_CHUNK)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(BUILD_DIR)/stamps/eco.sum: $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.spef flow/eco.tcl flow/read_kit.tcl $(SDC_FILES) FORCE
+$(BUILD_DIR)/stamps/eco.sum: $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.spef flow/eco.tcl flow/read_kit.tcl flow/layer_rc.tcl $(SDC_FILES) FORCE
 	@mkdir -p $(BUILD_DIR)/stamps
 	@{ sha256sum $(filter-out FORCE,$^); echo "DRT_PASSES=$(DRT_PASSES)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

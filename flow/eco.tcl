@@ -5,6 +5,8 @@ read_db $::env(OUT)/routed.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The nets that the repairs change are estimated with the fitted wire RC, as in the earlier stages
+source flow/layer_rc.tcl
 set_propagated_clock [all_clocks]
 set_thread_count $::env(THREADS)
 set_routing_layers -signal M2-M7 -clock M4-M7

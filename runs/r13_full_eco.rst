@@ -52,7 +52,9 @@ after hold repair (5 ps)   +0.1 ps         +5.0 ps         0
 ``repair_design`` inserted 28 buffers and resized 3 cells, and setup repair removed 4 buffers,
 inserted 3 and resized 21 cells (7 of them flavour swaps). Hold repair inserted 98 buffers.
 In all, 360 cells were added, resized or moved, and 994 nets were routed again. Figures after
-the repairs are the resizer's, with the changed nets on placement estimates.
+the repairs are the resizer's, with the changed nets on placement estimates. Those estimates
+used the platform's wire RC, which R09's extraction showed to be light. The stage has sourced
+the fitted wire RC of the earlier stages since then, and that has not yet run.
 
 First routing attempt
 ---------------------
