@@ -85,16 +85,18 @@ Iteration  First attempt   Second attempt
 0          6,360, 49 min   6,265, 57 min
 1          828, 50 min     852, 51 min
 2          stopped         676, 27 min
-3          --              running
+3          --              530, 26 min
 =========  ==============  ==============
 
 The second attempt's iteration 0 ran partly beside a clean-checkout trial (below), which
 accounts for some of its extra time. After iteration 2 the markers are mostly metal spacing on
-M1 and M2 (173 and 343) and M2 end-of-line keep-out (51), with 41 shorts. The 173 on M1 stood
-unchanged from iteration 1. The route stage had M1 spacing markers too (54 in one early
-iteration), and its later iterations cleared them, but whether the ECO's later iterations do
-was not seen. The attempt was in iteration 3 when this record was committed and was stopped
-there, so finish, GDS and the sign-off run on R13 are not yet done.
+M1 and M2 (173 and 343) and M2 end-of-line keep-out (51), with 41 shorts. Iteration 3 left
+530, of which 512 are metal spacing on M1 (173) and M2 (339), nearly the same as before. The
+router is not removing these. The route stage had M1 spacing markers too (54 in one early
+iteration), and its later iterations cleared them, so we suspect the new cells' placement
+rather than the routing, but the markers have not been located yet. The attempt was in
+iteration 4 when this record was committed and was stopped there, so finish, GDS and the
+sign-off run on R13 are not yet done.
 
 The swap-only scope is gone
 ---------------------------

@@ -91,9 +91,10 @@ Open (details and figures in signoff/pending and the run records):
   R13 takes it through R11's routed database. Its resizer read +0.1 ps setup, +5.0 ps hold
   and no slew miss before routing. Its first routing attempt stopped in the third iteration
   (DRT-1231, a flop pin without access, put down to a new cell abutting it). New cells are now
-  padded. The second attempt was in its fourth routing iteration (852 markers after the second,
-  676 after the third) at this commit, so R13 has no finished database and no sign-off run
-  yet.
+  padded. The second attempt was in its fifth routing iteration at this commit, with 530
+  markers left after the fourth. Metal spacing on M1 and M2 (512 of them) stood unchanged
+  through the last three iterations, so it does not converge as it stands. R13 has no
+  finished database and no sign-off run.
 * The removal miss in shift (-5.3 ps at the register port's reset synchroniser) is gone from
   the constraints, since test_mode deselects the synchronisers' outputs in that mode.
 * Leaving the dense-pin cells out of synthesis (run R12, a trial to global routing) costs
