@@ -125,8 +125,8 @@ clock tree           8        24 min 11 s  1.3 GB
 hold                 8        4 min 45 s   1.8 GB
 global route         8        15 min 9 s   3.2 GB
 detailed route       12       3 h 38 min   33.7 GB
-ECO, to routing      12        9 min       4 GB
-ECO, routing         12       about 2 h    36 GB
+ECO, to routing      12       9 min        4 GB
+ECO, routing         12       unfinished   36 GB
 finish               12       2 to 3 min   1.9 GB
 sign-off run         12       about 37 min
 ===================  =======  ===========  ============
@@ -134,7 +134,7 @@ sign-off run         12       about 37 min
 A clean checkout of commit c96fa51 on 8 threads, run at low priority beside the ECO, took
 3 min 40 s for synthesis and rebuilt R11's netlist and its floorplan, power-grid and
 global-placement databases byte for byte. It was stopped in placement repair to give the ECO
-the cores. The stages before routing add up to about 85 minutes, so with the router and the ECO's routing a clean
-``make signoff`` takes about eight hours. The ECO's router swept the whole die in its first
+the cores. The stages before routing add up to about 85 minutes, so with the router and the ECO's routing (more than 2 h 40 min in R13, unfinished) a clean
+``make signoff`` takes more than eight hours. The ECO's router swept the whole die in its first
 iteration (49 min in the first attempt) although 994 of 69,985 nets had changed, which is
 about as long as the route stage's first iteration with every net to route.

@@ -101,7 +101,7 @@ Open (details and figures in signoff/pending and the run records):
   33 ps at the free counts, so it was not taken.
 * `make signoff` has not run from a clean checkout in one go, and as the stages stand it
   would not fit in six hours. The stages before routing take about 85 minutes on 8 threads,
-  the router 3 h 38 min on 12 (R11), and the ECO's routing about two hours. The ECO's router
+  the router 3 h 38 min on 12 (R11), and the ECO's routing more than 2 h 40 min (R13, unfinished). The ECO's router
   sweeps the whole die in its first iteration (49 min) however few nets changed (R13), and
   the sign-off run takes about 40 minutes.
 * In shift, the timing models have no arc to scan_out[0] and scan_out[1], whose chains end
