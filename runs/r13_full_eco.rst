@@ -128,7 +128,7 @@ detailed route       12       3 h 38 min   33.7 GB
 ECO, to routing      12       9 min        4 GB
 ECO, routing         12       unfinished   36 GB
 finish               12       2 to 3 min   1.9 GB
-sign-off run         12       about 37 min
+sign-off run         12       37 min       --
 ===================  =======  ===========  ============
 
 A clean checkout of commit c96fa51 on 8 threads, run at low priority beside the ECO, took
