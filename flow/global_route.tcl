@@ -38,15 +38,21 @@ set_placement_padding -global -left 1 -right 1
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -digits 1
-# The first routed run had 1,086 failing endpoints here, and a repair of all of them takes
-# longer than the rest of the stage, so this pass mends slews and the worst path only.
+# Margins for what the global routes read light. Run R11 met slew and capacitance here, and
+# after routing the sign-off found 123 pins up to 15.5% over the 0.32 ns slew limit at SS, so
+# slew and capacitance are repaired 20% inside their limits. Setup read -6.9 ps here and
+# -14.1 ps on R11's extracted wires, so the setup repair aims 10 ps above zero. R11 had 60
+# failing endpoints here (1,086 in an earlier run, when a repair of all of them outlasted the
+# stage), so every endpoint in the margin is repaired, not the worst path only.
 global_route -start_incremental
-repair_design
-repair_timing -setup -skip_pin_swap -repair_tns 0
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -skip_pin_swap -setup_margin 10 -repair_tns 100
 
 # Hold again on the global routes. The macro clock of copy 0 read about 30 ps later here than
 # on the placement estimates of the hold stage (run R09), which its 15 ps margin did not cover.
-repair_timing -hold -hold_margin 5 -repair_tns 100
+# On R11 the 5 ps margin here left 8 scan inputs of the issue queue at -5.2 ps at FF after
+# routing (+5.0 ps here), so the margin is 15 ps.
+repair_timing -hold -hold_margin 15 -repair_tns 100
 detailed_placement -max_displacement {100 80}
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(OUT)/reports/congestion_repair.rpt
 
