@@ -8,6 +8,8 @@ THREADS ?= 8
 ROUTE_THREADS ?= 12
 # Last iteration of the detailed router (-droute_end_iter) for trials; empty routes to convergence
 DRT_PASSES ?=
+# The post-route ECO: swap (flavour swaps, no wire changes) or full (sizing, buffers and routing)
+ECO_SCOPE ?= swap
 # The router's first call stops after this iteration and saves its wires (see flow/route.tcl)
 DRT_CHUNK ?= 7
 PYTHON := /usr/bin/python3
@@ -21,7 +23,7 @@ include flow/flow.mk
 
 SIGNOFF_CONFIG := signoff/lopper_lsu.toml
 PNR_ENV = KIT_DIR=$(KIT_DIR) OUT=$(BUILD_DIR) NETLIST=$(BUILD_DIR)/synth.v SDC=$(SDC_FILES) \
-  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DRT_PASSES=$(DRT_PASSES) DRT_CHUNK=$(DRT_CHUNK)
+  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DRT_PASSES=$(DRT_PASSES) DRT_CHUNK=$(DRT_CHUNK) ECO_SCOPE=$(ECO_SCOPE)
 
 # Elapsed time and peak memory of every stage, appended to one file a build
 stage_timer = /usr/bin/time -a -o $(BUILD_DIR)/logs/stage_times.txt -f "$(1) $(THREADS) threads %e s %M kB"
@@ -56,9 +58,9 @@ $(BUILD_DIR)/stamps/route.sum: $(BUILD_DIR)/global_route_repaired.odb flow/route
 	@mkdir -p $(BUILD_DIR)/stamps
 	@{ sha256sum $(filter-out FORCE,$^); echo "DRT_PASSES=$(DRT_PASSES) DRT_CHUNK=$(DRT_CHUNK)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(BUILD_DIR)/stamps/eco.sum: $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.spef flow/eco.tcl flow/read_kit.tcl flow/layer_rc.tcl $(SDC_FILES) FORCE
+$(BUILD_DIR)/stamps/eco.sum: $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.spef flow/eco.tcl flow/eco_swap.tcl flow/read_kit.tcl flow/layer_rc.tcl $(SDC_FILES) FORCE
 	@mkdir -p $(BUILD_DIR)/stamps
-	@{ sha256sum $(filter-out FORCE,$^); echo "DRT_PASSES=$(DRT_PASSES)"; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "DRT_PASSES=$(DRT_PASSES) ECO_SCOPE=$(ECO_SCOPE)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(BUILD_DIR)/stamps/finish.sum: $(BUILD_DIR)/eco.odb flow/finish.tcl flow/read_kit.tcl $(SDC_FILES) FORCE
 	$(content_stamp)

@@ -1,4 +1,17 @@
-# Post-route ECO: slew, capacitance, setup and hold on extracted wires, then incremental routing
+# Post-route ECO on the extracted wires of the routed database.
+# ECO_SCOPE=swap (the default) swaps cell flavours only. The R, L and SL flavours of a cell differ
+# only in their threshold implant layers, so every wire stands and nothing is routed again.
+# ECO_SCOPE=full repairs slew, capacitance, setup and hold with sizing and buffers and routes the
+# changed nets again. On R11's database (run R13) its router swept the whole die in every
+# iteration and still had 530 markers after four (2 h 41 min), so make signoff uses the swap
+# scope, and the global-route stage repairs with margins so that little is left for it.
+set scope swap
+if {[info exists ::env(ECO_SCOPE)] && $::env(ECO_SCOPE) ne ""} {
+  set scope $::env(ECO_SCOPE)
+}
+if {$scope ni {swap full}} {
+  error "eco: ECO_SCOPE must be swap or full, not $scope"
+}
 set corners {slow fast}
 source flow/read_kit.tcl
 read_db $::env(OUT)/routed.odb
@@ -45,6 +58,12 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(OUT)/routed.spef
 }
 report_corners before
+
+if {$scope eq "swap"} {
+  source flow/eco_swap.tcl
+  write_db $::env(OUT)/eco.odb
+  exit
+}
 
 # Every cell as it stands (footprint, place and connections), so that the cells that the
 # repairs add, resize, move or reconnect, and their nets, can be found afterwards. The R, L and
