@@ -20,6 +20,7 @@ R10   2fa6651   global route     -30.0       -53.8       +5.2        0          
 R11   0c0a0fc   sign-off run     -5.3        -10.8       -5.2        0          0        15,633       r11_fitted_rc.rst
 R12   9a34c56   global route     -40.2       -298.2      +5.0        0          --       15,893       r12_dense_pin_trial.rst
 R13   c96fa51   ECO routing      +0.1        0.0         +5.0        --         530      --           r13_full_eco.rst
+R14   2c398dc   sign-off run     -8.2        -16.8       -5.2        0          0        15,633       r14_swap_eco.rst
 ====  ========  ===============  ==========  ==========  ==========  =========  =======  ===========  =============================
 
 R01 used a stand-in netlist, R02 the RTL at LQ_DEPTH 48 (timed at global placement,
@@ -37,4 +38,4 @@ and its DRC figure is the router's markers after its second iteration. R10 is re
 up to global routing, with setup and hold at SS and FF on the global routes after their
 repair; its area is that of the hold stage, and its DRC figure is the router's markers when
 it stalled in its seventh iteration. R11 times on the wire RC fitted to R09's extraction,
-so its slack reads heavier than R10's at the same stage. It reached a whole sign-off run, whose setup at SS, hold at FF and router markers stand in its row, with the stock-cell and macro area of the final database (its stages to global routing ran at commit 3ca9028). R12 is a trial without the dense-pin cells, on R11's settings otherwise, recorded up to global routing, with setup and hold after that stage's repair and the area of the hold stage. R13 is the full ECO on R11's routed database. Its slack and hold are the resizer's, with the changed nets on placement estimates, and its DRC figure is the ECO router's markers after its fourth iteration, the last one finished before the commit that records it.
+so its slack reads heavier than R10's at the same stage. It reached a whole sign-off run, whose setup at SS, hold at FF and router markers stand in its row, with the stock-cell and macro area of the final database (its stages to global routing ran at commit 3ca9028). R12 is a trial without the dense-pin cells, on R11's settings otherwise, recorded up to global routing, with setup and hold after that stage's repair and the area of the hold stage. R13 is the full ECO on R11's routed database. Its slack and hold are the resizer's, with the changed nets on placement estimates, and its DRC figure is the ECO router's markers after its fourth iteration, the last one finished before the commit that records it. R14 is R11's routed database through the flavour-swap ECO and a whole sign-off run, whose setup at SS and hold at FF stand in its row; its area and router figures are R11's, since swaps change neither.

@@ -7,13 +7,13 @@ lopper_lsu,bench_search_per_cycle,2
 lopper_lsu,cell_area_um2,10014.7
 lopper_lsu,core_area_um2,31831.3
 lopper_lsu,die_area_um2,32622.5
-lopper_lsu,excepted_endpoints,280
-lopper_lsu,exceptions,14
-lopper_lsu,hold_slack_ns,-0.005314
+lopper_lsu,excepted_endpoints,284
+lopper_lsu,exceptions,15
+lopper_lsu,hold_slack_ns,-0.005192
 lopper_lsu,max_delays_ns,1.25
 lopper_lsu,period_ns,1.25
-lopper_lsu,power_mw,71.8156
-lopper_lsu,setup_slack_ns,-0.005263
+lopper_lsu,power_mw,71.833
+lopper_lsu,setup_slack_ns,-0.008196
 lopper_lsu,synth_cells,62593
 lopper_lsu,timed_endpoints,31520
-lopper_lsu,wire_length_um,861228
+lopper_lsu,wire_length_um,864293
