@@ -113,7 +113,7 @@ global-route: $(BUILD_DIR)/global_route_repaired.odb
 $(BUILD_DIR)/global_route_repaired.odb: $(BUILD_DIR)/stamps/global_route.sum
 	$(call openroad_stage,global_route)
 
-$(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.spef $(BUILD_DIR)/eco.odb $(BUILD_DIR)/final.odb: private THREADS = $(ROUTE_THREADS)
+$(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.spef $(BUILD_DIR)/eco.odb $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: private THREADS = $(ROUTE_THREADS)
 
 # The router's second session, when its first stopped at DRT_CHUNK with markers left
 route: $(BUILD_DIR)/routed.odb

@@ -9,49 +9,50 @@ early. It is one flat level, `lopper_lsu`, closed on ASAP7 at 800 MHz (SS, 0.63 
 
 ![Layout](runs/layout.png)
 
-The picture is the final database of run R11 (RTL of commit 7a6d045), whose placement and wires
-run R14 kept, fill left out: macros in
+The picture is the final database of run R15 (RTL of commit 7a6d045), fill left out: macros in
 dark grey, issue-queue flops in red, load-queue flops in blue, predictor flops in green,
 register-port flops in ochre, and all other cells in light grey.
 
 ## Targets and results
 
-Figures come from run R14 (runs/r14_swap_eco.rst): R11's routed database (the RTL of commit
-7a6d045, taken from a clean checkout of commit 3ca9028 to global routing and routed with the
-route script of commit 0c0a0fc) through the flavour-swap ECO, finish and GDS of commit 2c398dc
-in a clean clone, and a whole `signoff run --record`, which gave **SIGNOFF FAIL** (23 checks
-passed; routing, lvs and parasitics failed only because their pending rows no longer had a miss
-to cover, and those rows are removed; slack and electrical open). The design is **not signed
-off**, and every miss stands in signoff/pending. Slack rests on the typical-only SRAM view, so
-it is an estimate.
+Figures come from run R15 (runs/r15_grt_margins.rst): R11's databases up to the hold stage (the
+RTL of commit 7a6d045, taken from a clean checkout of commit 3ca9028, whose stages to that
+point a clean checkout of c96fa51 rebuilt byte for byte up to global placement), then the
+global-route stage of commit 3cd696f and `make signoff SIGNOFF_FLAGS=--record` at commit 2c398dc
+in a clean clone: detailed routing, extraction, the flavour-swap ECO, finish, GDS, a whole
+`signoff run --record` and the project's own checks. It gave **SIGNOFF FAIL**: 23 checks
+passed; routing, lvs, parasitics and electrical failed only because that commit's pending rows
+had no miss left to cover, and those rows are removed; slack stayed open. The design is **not
+signed off**; its one open item stands in signoff/pending. Slack rests on the typical-only SRAM
+view, so it is an estimate.
 
-| Target (specification) | Limit | Measured (R14) | Status |
+| Target (specification) | Limit | Measured (R15) | Status |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns | setup -8.2 ps in func at SS, 5 of 15,626 endpoints at the issue-queue free count, TNS 16.8 ps; met at TT, FF and in shift | missed, estimate |
-| Hold at SS and FF | 8 ps uncertainty | -5.2 ps at FF at 7 issue-queue scan inputs in both modes (10.4 ps in all); met at SS and TT | missed, estimate |
-| Register-port clock | 10 ns, asynchronous | reg_clk paths have 5.7 ns to spare at SS; its port registers lie within 3.8 ps of their mean of 143.1 ps | met |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns | setup -11.7 ps in func at SS at one of 15,626 endpoints, the load-queue free count disp_lq_free[5]; met at TT, FF and in shift | missed, estimate |
+| Hold at SS and FF | 8 ps uncertainty | -3.3 ps at FF at 3 write-data pins of predictor copy 3, bank 0, in both modes (4.8 ps in all); met at SS and TT | missed, estimate |
+| Register-port clock | 10 ns, asynchronous | reg_clk paths have 5.7 ns to spare at SS; its port registers lie within 3.9 ps of their mean of 143.2 ps | met |
 | Uncertainty, port budgets, drivers, loads, derates | as specified | sdc, constrained, exceptions pass | met |
 | Outline and utilization | 1.5:1, 46% at start | 1.497:1, 45.9% at global placement, core 218.32 x 145.80 um, die 220.48 x 147.96 um (32,623 um2) | met |
 | Pin edges | dispatch and retire north, pipes south, wakeup west, register port east | all 737 signal pins on their edge | met |
 | Signal layers | M1 to M7, one M7 track in three to the core, M8 and M9 power | 1,149 of 3,445 M7 tracks reserved; no net above M7 | met |
-| SLVT share | at most 35% of cells | 23.0% of 69,370 placed cells (floorplan check on the final database) | met |
+| SLVT share | at most 35% of cells | 22.3% of 71,081 placed cells (floorplan check on the final database) | met |
 | Static IR drop | 2% per rail, 1.2 mW per macro | 1.10% on VDD, 1.14% on VSS | met |
-| DRC | kit rules | no judged rule fails in the 69 sampled windows | met in the sampled windows |
-| Routing and LVS | clean, no opens or shorts | 0 of 69,860 signal nets open, no short; parasitics complete at SS, TT and FF | met |
-| Slew and clock slew | Liberty and sign-off limits | 29 pins over 0.32 ns at SS (worst 0.365 ns), met at TT and FF; capacitance met; clock slew 51.7 ps at TT against 60 ps | slew missed at SS, clock slew met |
+| DRC | kit rules | no judged rule fails in the sampled windows | met in the sampled windows |
+| Routing and LVS | clean, no opens or shorts | router at 0 markers; 0 of 71,571 signal nets open, no short; parasitics complete at SS, TT and FF | met |
+| Slew and clock slew | Liberty and sign-off limits | slew met at every corner (worst 0.289 ns at SS against 0.32 ns), capacitance met; clock slew 50.9 ps at TT against 60 ps | met |
 | Prediction latency | at most 5 cycles | 5 cycles (bench FIGURE prediction_latency) | met |
 | Throughput | 4 dispatched, 5 issued, 2 searches a cycle | 4.0, peak 5, 2.0 (bench workload run) | met |
-| Size | about 50,000 placed cells | 69,370 placed, 62,593 at synthesis, LQ_DEPTH 32 at the floor of its range | over; the plan's estimate is corrected from the measured counts (doc/plan.rst, Core size) |
+| Size | about 50,000 placed cells | 71,081 placed, 62,593 at synthesis, LQ_DEPTH 32 at the floor of its range | over; the plan's estimate is corrected from the measured counts (doc/plan.rst, Core size) |
 | Bench, coverage, mutants, netlist bench | sign-off bars | bench 15 of 15 items; coverage 100% of lines and 99.5% of branches; mutants 29 of 30 and 19 of 20 caught; gatesim 22 of 22 on the final netlist | met |
 | Equivalence | synthesised and final netlists against the RTL | equiv 6 of 6; rtl 6 of 6 | met |
 | Scan chains | eight chains, 0 to 6 on clk and balanced, 7 on reg_clk | 1,048 to 1,049 flops on chains 0 to 6, 79 on chain 7 (floorplan check on the final database) | met |
-| Scan shift (own simulation) | every chain shifts a pattern through | 8 of 8 chains pass on the final netlist of R14 | met |
-| Four-state reset (Icarus) | no control output unknown after reset | 12 of 12 checks pass on the final netlist of R14 | met |
-| Clock tree | designed targets (doc/plan.rst, Clock tree) | clk port registers -24.1 to +34.1 ps about their mean of 373.2 ps, macros -14.6 to +51.7 ps about the register mean, gated and free flops 8.6 ps apart (clock report on the extracted final database) | met |
+| Scan shift (own simulation) | every chain shifts a pattern through | 8 of 8 chains pass on the final netlist of R15 | met |
+| Four-state reset (Icarus) | no control output unknown after reset | 12 of 12 checks pass on the final netlist of R15 | met |
+| Clock tree | designed targets (doc/plan.rst, Clock tree) | clk port registers -23.1 to +34.0 ps about their mean of 373.5 ps, macros -15.6 to +50.4 ps about the register mean, gated and free flops 9.5 ps apart (clock report on the extracted final database) | met |
 
 ## State
 
-The last whole sign-off run is that of run R14 (above); runs/signoff.csv holds its figures. RTL
+The last whole sign-off run is that of run R15 (above); runs/signoff.csv holds its figures. RTL
 freeze is declared at commit 7a6d045 (doc/plan.rst, RTL freeze), and the outline is frozen at R09's
 die. From here an RTL change needs a reason from a report, a review finding or a failing test,
 named in its commit message.
@@ -69,17 +70,18 @@ Closed:
   Coverage and mutants are in CI.
 * The flow from synthesis to GDS, one script a stage, with a database after each stage, and
   `make signoff`. The floorplan, scan and SLVT check, the clock report, and the scan shift and
-  four-state reset simulations, all passing on R14's final database.
-* Routing, LVS and parasitics: R14 has no open net and no short. R11's 88 open nets were made by
+  four-state reset simulations, all passing on R15's final database.
+* Routing, LVS and parasitics: R14 and R15 have no open net and no short. R11's 88 open nets were made by
   its swap-only ECO, whose global router in incremental mode destroyed their wires; the ECO
   no longer uses that mode, and its default scope now changes no wire.
 * A clean checkout of commit c96fa51 on 8 threads rebuilt R11's synthesised netlist and its
   floorplan, power-grid and global-placement databases byte for byte (runs/r13_full_eco.rst).
 * Timing correlation: the wire RC fitted to R09's extraction (flow/layer_rc.tcl) read R11's
   global routes at -6.9 ps where its extraction read -14.1 ps; `make final-timing` equals the
-  sign-off's setup at SS and hold at FF in func on R14's final database (-8.2 and -5.2 ps).
+  sign-off's setup at SS and hold at FF on R15's final database (-11.7 and -3.3 ps).
+* Slew and capacitance at every corner (R15), after the global-route stage's 20% margins.
 * IR drop (1.10% and 1.14%), DRC in the sampled windows, the clock tree's targets, equiv and
-  the rtl check, all on R14.
+  the rtl check, all on R15.
 * Hand-off views: `make views` builds the abstract, SPEF at SS and FF, and Liberty models in
   func and shift, and `make views-check` compares the models with flat timing (checked on R09's
   final database; the models read 17.5 to 43.7 ps optimistic, which is the 5% derate that
@@ -87,25 +89,28 @@ Closed:
 
 Open (details and figures in signoff/pending and the run records):
 
-* Setup -8.2 ps at the issue-queue free count, hold -5.2 ps at 7 issue-queue scan inputs and
-  29 slew misses at SS on R14. The post-route ECO now swaps flavours only (runs/r14_swap_eco.rst),
-  because the full ECO's router did not converge on R11's database (run R13, 530 markers
-  after four iterations). What is left needs sizing or buffers. Run R15 repairs at global
-  routing with margins from R11's figures (slew and capacitance 20%, setup 10 ps, hold
-  15 ps); on its global routes it reads +2.6 ps setup and +4.3 ps hold, with 678 more hold
-  buffers. Its detailed routing was in progress at this commit.
-* `make final-timing` in shift at FF finds no path to the scan inputs where the sign-off reads
-  -5.2 ps in shift as in func. The flow's hold repairs time the functional constraints, which
-  cover those paths, but the difference is not explained.
+* Setup -11.7 ps at one free-count register and hold -3.3 ps at 3 macro write-data pins
+  (R15). The post-route ECO swaps flavours only (runs/r14_swap_eco.rst), because the full
+  ECO's router did not converge on R11's database (run R13, 530 markers after four
+  iterations). The global-route stage now repairs with margins (runs/r15_grt_margins.rst),
+  which took the slew misses and the scan-input hold misses away, but the global routes still
+  read the free-count path about 14 ps light and the macro write-data hold about 11 ps light.
+  This is the third attempt at the free counts that has missed. Next: a later capture clock
+  for the free-count registers in the clock-tree stage, whose port paths have most of their
+  budget to spare, and a larger hold margin at the macro inputs.
+* On R14's final database `make final-timing` in shift at FF left the scan inputs behind some
+  clock gates unconstrained, where the sign-off read -5.2 ps in shift as in func. On R15 both
+  read -3.3 ps in shift. The flow's hold repairs time the functional constraints, which cover
+  those paths, but the difference is not explained.
 * The removal miss in shift (-5.3 ps at the register port's reset synchroniser) is gone from
   the constraints, since test_mode deselects the synchronisers' outputs in that mode.
 * Leaving the dense-pin cells out of synthesis (run R12, a trial to global routing) costs
   33 ps at the free counts, so it was not taken.
 * `make signoff` has not run from a clean checkout in one go. With the swap-only ECO the stages
-  add up to about 6 h 30 min on this machine, over the six-hour target: about 85 minutes before global routing on 8
-  threads, global routing 39 minutes with R15's margins, the router 3 h 38 min on 12 threads
-  (R11), the ECO, finish and GDS about 7 minutes (R14), and the sign-off run about 40 minutes
-  on 12 jobs. The router is the limit.
+  add up to about 6 h 20 min on this machine, over the six-hour target: about 85 minutes before global routing on 8
+  threads, global routing 39 minutes with R15's margins, the router 3 h 37 min on 12 threads,
+  extraction, the ECO, finish and GDS about 12 minutes, and the sign-off run 29 minutes on 12
+  jobs (R15). The router is the limit.
 * In shift, the timing models have no arc to scan_out[0] and scan_out[1], whose chains end
   behind clock gates that the timer disables with scan_en at 1.
 * The known weaknesses of the bench, the RTL and the models are listed in doc/plan.rst
