@@ -1,9 +1,9 @@
 # Flavour-swap ECO, sourced by flow/eco.tcl with the routed database and its extracted wires
 # loaded at SS (slow) and FF (fast). Only the threshold flavour of combinational cells changes
 # (R, L, SL), so the wires, pins and placement stay as routed. Sequential cells have no L or SL
-# view at SS in the kit, and cells on clock nets keep their flavour, so the clock trees stand.
-# Setup, then slew, then hold; each batch of swaps is kept only when it gains and does not make
-# the other check worse, and undone otherwise.
+# view at SS in the kit. Setup, then slew, then hold swap data cells only; each batch is kept
+# only when it gains and does not make the other check worse, and undone otherwise. Clock
+# buffers come last, one at a time, for the paths that still fail.
 
 proc swap_target {inst flavour} {
   set master [$inst getMaster]
@@ -178,5 +178,113 @@ for {set round 1} {$round <= 5} {incr round} {
   incr swaps_hold [llength $batch]
 }
 
-puts "eco swap: $swaps_setup swaps for setup, $swaps_slew for slew, $swaps_hold for hold"
+# Clock arrival by flavour, for paths that still fail once their data cells are swapped. A clock
+# buffer that only the capture register's clock passes through is made slower for setup and
+# faster for hold, and one that only the launch register's clock passes through the other way.
+# Buffers that both clocks share move both ends alike, so they are left as they are.
+proc faster {inst} {
+  regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour
+  return [dict get {R L L SL SL SL} $flavour]
+}
+
+# Buffers and inverters from a clock pin up to the clock port, nearest first, through clock gates
+proc clock_buffers {iterm} {
+  set chain {}
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} { break }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV)} $master]} {
+      lappend chain $inst
+      set iterm [$inst findITerm A]
+    } elseif {[regexp {^ICG} $master]} {
+      set iterm [$inst findITerm CLK]
+    } else {
+      break
+    }
+  }
+  return $chain
+}
+
+# The clock pin of the register or macro that holds an STA pin, or NULL for a port
+proc clock_iterm {pin} {
+  if {[get_property $pin is_port]} { return NULL }
+  set cell [get_cells -of_objects $pin]
+  set clock_pins [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+  if {[llength $clock_pins] != 1} { return NULL }
+  return [sta::sta_to_db_pin [lindex $clock_pins 0]]
+}
+
+# Candidates as {inst direction}: capture-only buffers get capture_direction, launch-only ones
+# the other direction
+proc skew_candidates {path_ends capture_direction launch_direction} {
+  set candidates {}
+  set seen [dict create]
+  foreach path_end $path_ends {
+    set capture [clock_buffers [clock_iterm [get_property $path_end endpoint]]]
+    set launch [clock_buffers [clock_iterm [get_property $path_end startpoint]]]
+    set capture_names [lmap inst $capture { $inst getName }]
+    set launch_names [lmap inst $launch { $inst getName }]
+    foreach inst $capture {
+      set name [$inst getName]
+      if {$name in $launch_names || [dict exists $seen $name]} { continue }
+      dict set seen $name 1
+      lappend candidates $inst $capture_direction
+    }
+    foreach inst $launch {
+      set name [$inst getName]
+      if {$name in $capture_names || [dict exists $seen $name]} { continue }
+      dict set seen $name 1
+      lappend candidates $inst $launch_direction
+    }
+  }
+  return $candidates
+}
+
+# One buffer at a time, kept only when the check gains and the other one does not get worse
+proc skew_round {check path_ends capture_direction launch_direction} {
+  set kept 0
+  foreach {inst direction} [skew_candidates $path_ends $capture_direction $launch_direction] {
+    set target [swap_target $inst [$direction $inst]]
+    if {$target eq ""} { continue }
+    lassign [setup_state] wns tns
+    lassign [hold_state] whs ths
+    set old [[$inst getMaster] getName]
+    set_cell $inst $target
+    lassign [setup_state] wns2 tns2
+    lassign [hold_state] whs2 ths2
+    if {$check eq "setup"} {
+      set gain [expr {$tns2 > $tns && $wns2 >= $wns && $whs2 >= min($whs, 0.0)}]
+    } else {
+      set gain [expr {$ths2 > $ths && $whs2 >= $whs && $wns2 >= min($wns, 0.0)}]
+    }
+    if {!$gain} {
+      set_cell $inst $old
+      continue
+    }
+    puts [format "eco swap: %s clock, %s %s -> %s, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
+      $check [$inst getName] $old $target $wns $wns2 $whs $whs2]
+    incr kept
+  }
+  return $kept
+}
+
+set swaps_clock 0
+for {set round 1} {$round <= 3} {incr round} {
+  if {[worst_slack -max -scene slow] >= 0} { break }
+  set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 100 -slack_max 0.0]
+  set kept [skew_round setup $ends slower faster]
+  incr swaps_clock $kept
+  if {$kept == 0} { break }
+}
+for {set round 1} {$round <= 3} {incr round} {
+  if {[worst_slack -min -scene fast] >= 0} { break }
+  set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 100 -slack_max 0.0]
+  set kept [skew_round hold $ends faster slower]
+  incr swaps_clock $kept
+  if {$kept == 0} { break }
+}
+
+puts "eco swap: $swaps_setup swaps for setup, $swaps_slew for slew, $swaps_hold for hold, $swaps_clock clock buffers"
 report_corners swapped
