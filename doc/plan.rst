@@ -374,6 +374,17 @@ Clock slew at register and macro pins, TT    60 ps at most       not measured ye
 R11's figures come from the clock report on its final database with the extracted
 wires at SS, and the slew from its sign-off run at TT. Every target is met there.
 
+After routing, the ECO stage can move a clock buffer to another flavour where a
+path still fails once its data cells are at SL. A buffer that only the capture
+register's clock passes through is made slower for setup and faster for hold,
+and one that only the launch register's clock passes through is moved the other
+way. A swap stays only when its check gains and the other check does not get
+worse. In run R16 this moved three buffers. The free count
+``disp_lq_free[5]``'s own ``BUFx4`` and its branch's ``BUFx12f``, which also
+clocks the write-data flops of predictor copy 3, bank 0, went to R, and one
+``BUFx16f`` of issue-queue entry 29's gated tree went to SL. From then on the
+tree is not LVT only, and the clock report holds it to the same targets.
+
 The sign-off command holds the port registers to 5% of the period (62.5 ps)
 around their mean and the clock pins to 60 ps of slew at TT, so the targets
 leave a margin for the step from estimates to extracted wires. A shorter tree

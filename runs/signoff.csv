@@ -9,11 +9,11 @@ lopper_lsu,core_area_um2,31831.3
 lopper_lsu,die_area_um2,32622.5
 lopper_lsu,excepted_endpoints,284
 lopper_lsu,exceptions,15
-lopper_lsu,hold_slack_ns,-0.003269
+lopper_lsu,hold_slack_ns,0.000415
 lopper_lsu,max_delays_ns,1.25
 lopper_lsu,period_ns,1.25
 lopper_lsu,power_mw,71.8927
-lopper_lsu,setup_slack_ns,-0.011691
+lopper_lsu,setup_slack_ns,0.00198
 lopper_lsu,synth_cells,62593
 lopper_lsu,timed_endpoints,31520
 lopper_lsu,wire_length_um,866718

@@ -9,27 +9,29 @@ early. It is one flat level, `lopper_lsu`, closed on ASAP7 at 800 MHz (SS, 0.63 
 
 ![Layout](runs/layout.png)
 
-The picture is the final database of run R15 (RTL of commit 7a6d045), fill left out: macros in
+The picture is the final database of run R16 (RTL of commit 7a6d045), fill left out: macros in
 dark grey, issue-queue flops in red, load-queue flops in blue, predictor flops in green,
 register-port flops in ochre, and all other cells in light grey.
 
 ## Targets and results
 
-Figures come from run R15 (runs/r15_grt_margins.rst): R11's databases up to the hold stage (the
-RTL of commit 7a6d045, taken from a clean checkout of commit 3ca9028, whose stages to that
-point a clean checkout of c96fa51 rebuilt byte for byte up to global placement), then the
-global-route stage of commit 3cd696f and `make signoff SIGNOFF_FLAGS=--record` at commit 2c398dc
-in a clean clone: detailed routing, extraction, the flavour-swap ECO, finish, GDS, a whole
-`signoff run --record` and the project's own checks. It gave **SIGNOFF FAIL**: 23 checks
-passed; routing, lvs, parasitics and electrical failed only because that commit's pending rows
-had no miss left to cover, and those rows are removed; slack stayed open. The design is **not
-signed off**; its one open item stands in signoff/pending. Slack rests on the typical-only SRAM
-view, so it is an estimate.
+Figures come from run R16 (runs/r16_clock_swap_eco.rst): R15's routed database and its
+extraction, then `make signoff SIGNOFF_FLAGS=--record` at commit ed1e280 in a clean clone: the
+flavour-swap ECO with its clock-buffer step, finish, GDS, a whole `signoff run --record` and the
+project's own checks. R15's routing came from R11's hold-stage database (the RTL of commit
+7a6d045, built from a clean checkout of commit 3ca9028) through the global-route and route
+stages of commit 2c398dc (runs/r15_grt_margins.rst). The sign-off run gave **SIGNOFF PASS**: 28
+checks passed, and lock, frozen, antenna, rebuilt, levels and record had nothing to judge in the
+clone. The lock check passes in the project folder. The project's own scripts pass on the same
+final database. `make signoff` has not yet run from a clean checkout in one go, which the
+specification asks of a signed-off design, so the sign-off stands on runs R11, R15 and R16
+joined by their stamps. Slack, power and IR drop rest on the typical-only SRAM view, so they
+are estimates.
 
-| Target (specification) | Limit | Measured (R15) | Status |
+| Target (specification) | Limit | Measured (R16) | Status |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns | setup -11.7 ps in func at SS at one of 15,626 endpoints, the load-queue free count disp_lq_free[5]; met at TT, FF and in shift | missed, estimate |
-| Hold at SS and FF | 8 ps uncertainty | -3.3 ps at FF at 3 write-data pins of predictor copy 3, bank 0, in both modes (4.8 ps in all); met at SS and TT | missed, estimate |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns | setup +2.0 ps in func at SS (disp_lq_free[3]), +297.9 ps at TT, +418.9 ps at FF; shift +826.7 ps at SS | met, estimate |
+| Hold at SS and FF | 8 ps uncertainty | +0.4 ps at FF at a write-data pin of predictor copy 3, bank 0, in both modes; +26.2 ps at SS, +11.9 ps at TT | met, estimate |
 | Register-port clock | 10 ns, asynchronous | reg_clk paths have 5.7 ns to spare at SS; its port registers lie within 3.9 ps of their mean of 143.2 ps | met |
 | Uncertainty, port budgets, drivers, loads, derates | as specified | sdc, constrained, exceptions pass | met |
 | Outline and utilization | 1.5:1, 46% at start | 1.497:1, 45.9% at global placement, core 218.32 x 145.80 um, die 220.48 x 147.96 um (32,623 um2) | met |
@@ -46,16 +48,16 @@ view, so it is an estimate.
 | Bench, coverage, mutants, netlist bench | sign-off bars | bench 15 of 15 items; coverage 100% of lines and 99.5% of branches; mutants 29 of 30 and 19 of 20 caught; gatesim 22 of 22 on the final netlist | met |
 | Equivalence | synthesised and final netlists against the RTL | equiv 6 of 6; rtl 6 of 6 | met |
 | Scan chains | eight chains, 0 to 6 on clk and balanced, 7 on reg_clk | 1,048 to 1,049 flops on chains 0 to 6, 79 on chain 7 (floorplan check on the final database) | met |
-| Scan shift (own simulation) | every chain shifts a pattern through | 8 of 8 chains pass on the final netlist of R15 | met |
-| Four-state reset (Icarus) | no control output unknown after reset | 12 of 12 checks pass on the final netlist of R15 | met |
-| Clock tree | designed targets (doc/plan.rst, Clock tree) | clk port registers -23.1 to +34.0 ps about their mean of 373.5 ps, macros -15.6 to +50.4 ps about the register mean, gated and free flops 9.5 ps apart (clock report on the extracted final database) | met |
+| Scan shift (own simulation) | every chain shifts a pattern through | 8 of 8 chains pass on the final netlist of R16 | met |
+| Four-state reset (Icarus) | no control output unknown after reset | 12 of 12 checks pass on the final netlist of R16 | met |
+| Clock tree | designed targets (doc/plan.rst, Clock tree) | clk port registers -23.8 to +36.6 ps about their mean of 374.1 ps, macros -15.6 to +50.4 ps about the register mean, gated and free flops 9.1 ps apart (clock report on the extracted final database) | met |
 
 ## State
 
-The last whole sign-off run is that of run R15 (above); runs/signoff.csv holds its figures. RTL
+The last whole sign-off run is that of run R16 (above); runs/signoff.csv holds its figures. RTL
 freeze is declared at commit 7a6d045 (doc/plan.rst, RTL freeze), and the outline is frozen at R09's
 die. From here an RTL change needs a reason from a report, a review finding or a failing test,
-named in its commit message.
+named in its commit message. signoff/pending is empty.
 
 Closed:
 
@@ -70,47 +72,43 @@ Closed:
   Coverage and mutants are in CI.
 * The flow from synthesis to GDS, one script a stage, with a database after each stage, and
   `make signoff`. The floorplan, scan and SLVT check, the clock report, and the scan shift and
-  four-state reset simulations, all passing on R15's final database.
-* Routing, LVS and parasitics: R14 and R15 have no open net and no short. R11's 88 open nets were made by
+  four-state reset simulations, all passing on R16's final database.
+* Sign-off: SIGNOFF PASS on R16's final database, with setup +2.0 ps at SS and hold +0.4 ps at
+  FF. The last misses were closed by the ECO's clock-buffer step, which moved three clock
+  buffers to another flavour after the data cells of the failing paths were at their limit
+  (runs/r16_clock_swap_eco.rst).
+* Routing, LVS and parasitics: R14, R15 and R16 have no open net and no short. R11's 88 open nets were made by
   its swap-only ECO, whose global router in incremental mode destroyed their wires; the ECO
-  no longer uses that mode, and its default scope now changes no wire.
+  no longer uses that mode, and its default scope changes no wire.
 * A clean checkout of commit c96fa51 on 8 threads rebuilt R11's synthesised netlist and its
   floorplan, power-grid and global-placement databases byte for byte (runs/r13_full_eco.rst).
 * Timing correlation: the wire RC fitted to R09's extraction (flow/layer_rc.tcl) read R11's
   global routes at -6.9 ps where its extraction read -14.1 ps; `make final-timing` equals the
-  sign-off's setup at SS and hold at FF on R15's final database (-11.7 and -3.3 ps).
-* Slew and capacitance at every corner (R15), after the global-route stage's 20% margins.
-* IR drop (1.10% and 1.14%), DRC in the sampled windows, the clock tree's targets, equiv and
-  the rtl check, all on R15.
+  sign-off's setup at SS and hold at FF on R15's and R16's final databases.
 * Hand-off views: `make views` builds the abstract, SPEF at SS and FF, and Liberty models in
   func and shift, and `make views-check` compares the models with flat timing (checked on R09's
   final database; the models read 17.5 to 43.7 ps optimistic, which is the 5% derate that
   write_timing_model leaves out).
 
-Open (details and figures in signoff/pending and the run records):
+Open (details in the run records):
 
-* Setup -11.7 ps at one free-count register and hold -3.3 ps at 3 macro write-data pins
-  (R15). The post-route ECO swaps flavours only (runs/r14_swap_eco.rst), because the full
-  ECO's router did not converge on R11's database (run R13, 530 markers after four
-  iterations). The global-route stage now repairs with margins (runs/r15_grt_margins.rst),
-  which took the slew misses and the scan-input hold misses away, but the global routes still
-  read the free-count path about 14 ps light and the macro write-data hold about 11 ps light.
-  This is the third attempt at the free counts that has missed. Next: a later capture clock
-  for the free-count registers in the clock-tree stage, whose port paths have most of their
-  budget to spare, and a larger hold margin at the macro inputs.
+* `make signoff` has not run from a clean checkout in one go. R16's sign-off stands on three
+  clones joined by their stamps: R11's stages up to hold, R15's routing and extraction, and
+  R16's ECO to sign-off. The stages add up to about 6 h 30 min on this machine, over the
+  six-hour target: about 85 minutes before global routing on 8 threads, global routing 39
+  minutes, the router 3 h 37 min on 12 threads, extraction, finish and GDS about 10 minutes,
+  the ECO 12 minutes and the sign-off run 25 to 29 minutes on 12 jobs. The router is the limit.
+* The margins are thin (setup +2.0 ps, hold +0.4 ps at a macro pin), and both rest on the
+  typical-only SRAM view. Any change before the ECO gives a new layout and needs a new run.
+* The free-count registers stand at their north pins, about 160 um from the load-queue logic
+  that drives them, so their D nets are long (R16 record). A placement that pulls them
+  toward their logic would give the free-count paths real margin.
 * On R14's final database `make final-timing` in shift at FF left the scan inputs behind some
-  clock gates unconstrained, where the sign-off read -5.2 ps in shift as in func. On R15 both
-  read -3.3 ps in shift. The flow's hold repairs time the functional constraints, which cover
-  those paths, but the difference is not explained.
-* The removal miss in shift (-5.3 ps at the register port's reset synchroniser) is gone from
-  the constraints, since test_mode deselects the synchronisers' outputs in that mode.
+  clock gates unconstrained, where the sign-off read -5.2 ps in shift as in func. On R15 and
+  R16 both read the same hold in shift as in func. The flow's hold repairs time the
+  functional constraints, which cover those paths, but the difference is not explained.
 * Leaving the dense-pin cells out of synthesis (run R12, a trial to global routing) costs
   33 ps at the free counts, so it was not taken.
-* `make signoff` has not run from a clean checkout in one go. With the swap-only ECO the stages
-  add up to about 6 h 20 min on this machine, over the six-hour target: about 85 minutes before global routing on 8
-  threads, global routing 39 minutes with R15's margins, the router 3 h 37 min on 12 threads,
-  extraction, the ECO, finish and GDS about 12 minutes, and the sign-off run 29 minutes on 12
-  jobs (R15). The router is the limit.
 * In shift, the timing models have no arc to scan_out[0] and scan_out[1], whose chains end
   behind clock gates that the timer disables with scan_en at 1.
 * The known weaknesses of the bench, the RTL and the models are listed in doc/plan.rst
@@ -145,7 +143,7 @@ as signed off.
 |---|---|
 | `make ci` | The test command: `signoff run --only lock,design,bench,mutants,coverage` beside the flow to global placement, then the floorplan and scan check, `signoff run --early` on the global placement and the unit tests |
 | `make synth` / `make global-place` / `make place` | Synthesis; floorplan, power grid, scan swap, global placement, chain stitching and legalisation; design and timing repair (build/lopper_lsu/) |
-| `make cts` / `make hold` / `make global-route` / `make route` / `make eco` / `make finish` / `make gds` | Clock tree with setup repair, hold repair at SS and FF, global routing with setup and hold repair, detailed routing to convergence, its first session stopped after iteration `DRT_CHUNK` (default 7) and continued in a new one (`DRT_PASSES=N` bounds it for trials), flavour swaps for setup, slew and hold on the extracted wires, which keep every wire (`ECO_SCOPE=full` repairs with sizing and buffers and routes the changed nets again); routing, extraction, the ECO and finish run on `ROUTE_THREADS` (default 12), the other stages on `THREADS` (default 8), fill and final views (database, DEF, netlist, SPEF) with `make final-timing` at SS and FF in both modes, GDS |
+| `make cts` / `make hold` / `make global-route` / `make route` / `make eco` / `make finish` / `make gds` | Clock tree with setup repair, hold repair at SS and FF, global routing with setup and hold repair, detailed routing to convergence, its first session stopped after iteration `DRT_CHUNK` (default 7) and continued in a new one (`DRT_PASSES=N` bounds it for trials), flavour swaps for setup, slew and hold on the extracted wires, then on clock buffers for the paths that still fail, which keep every wire (`ECO_SCOPE=full` repairs with sizing and buffers and routes the changed nets again); routing, extraction, the ECO and finish run on `ROUTE_THREADS` (default 12), the other stages on `THREADS` (default 8), fill and final views (database, DEF, netlist, SPEF) with `make final-timing` at SS and FF in both modes, GDS |
 | `make ir-estimate` / `make route-markers` / `make synth-units` | Static IR drop of the placed database (an estimate with default activity), the router's markers classed by what they touch with a map, synthesis with the units kept for the cell counts by unit |
 | `make signoff` | Everything above from the committed files, then the whole sign-off run and the project's own scripts on the final views |
 | `make views` / `make views-check` | Hand-off views in build/lopper_lsu/views/: the abstract LEF with the core's M7 tracks free, SPEF at SS (max RC) and FF (min RC), Liberty models at SS and FF in func and shift, and copies of the GDS, netlist and both mode SDCs; then each model against the flat timing of the final database |
