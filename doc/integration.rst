@@ -11,20 +11,22 @@ The ports, registers and their cycle-level behaviour are given in the
 interface specification (Lopper-LSU interface), and the sizes and budgets
 behind them in the plan (Lopper-LSU specification and plan).
 
-Every figure below that comes from a layout is from run R09, the first full
-pass to GDS, whose sign-off run failed. The layout is not clean and the block
-is not signed off, so positions, delays and drops will change.
+Every figure below that comes from a layout is from run R16 unless it names
+another run. R16 took R15's routed database through a flavour-swap ECO on 21
+cells, so its placement, pins, clock-tree structure and wires are those of
+R15. The sign-off run of R16 and the release run on the same database both
+gave SIGNOFF PASS.
 
 Pins
 ----
 
 Signal pins sit on all four edges, on M5 to the north and south and on M4 to
 the east and west, at a pitch of at least 0.096 um (two M5 tracks). The table
-was read by query from the final database of run R09. Coordinates are from the
+was read by query from the final database of run R16. Coordinates are from the
 block's lower-left corner.
 
 =====  =====  ====  ============================================  ========================
-Edge   Layer  Pins  Ports                                         Position in R09 (um)
+Edge   Layer  Pins  Ports                                         Position in R16 (um)
 =====  =====  ====  ============================================  ========================
 north  M5     232   ``disp_*`` of slots 0 to 3                    from x = 40.4, 85.7, 130.3
                                                                   and 175.6, 4.4 um each
@@ -45,14 +47,14 @@ placement and bank mapping). The ``reg_wdata`` bits 10, 11 and 14 to 31 have no
 load inside the block and may be tied off.
 
 Most input ports meet a hold buffer first, which hold repair at FF added in
-front of the ``BUFx2_ASAP7_75t_R`` port buffer. In run R09 the first cells of
-the north dispatch ports sit in the central gap of the macro row, more than
-50 um east of slot 0's pins, so those input wires are long. The SS model of that
-run gives the input pins up to 23.5 fF (``disp_src_tag[48]``), with a median
-of 3.9 fF on the north edge, 2.1 fF on the south edge and 0.9 fF on the west
-edge. The constraints assume a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF
-load on every port, so the chip's drivers must be checked against the model's
-capacitances.
+front of the ``BUFx2_ASAP7_75t_R`` port buffer. In run R16 the first cells of
+156 of the 188 north dispatch inputs sit in the central gap of the macro row,
+among them 33 of slot 0's 47, about 50 um or more east of its pins, so those
+input wires are long. The SS model of that run gives the input pins up to
+19.0 fF (``disp_age[8]``), with a median of 3.9 fF on the north edge, 2.0 fF on
+the south edge and 1.0 fF on the west edge. The constraints assume a
+``BUFx2_ASAP7_75t_R`` driver and a 10 fF load on every port, so the chip's
+drivers must be checked against the model's capacitances.
 
 Rules at the ports
 ------------------
@@ -99,26 +101,26 @@ both clocks run at 10 ns, and register traffic is not supported there.
 
 Each clock has its own tree inside the block, so the chip sees a long
 insertion delay from each clock pin. The figures are from the clock report of
-run R11 on the final database with its extracted wires, at SS. They will
+run R16 on the final database with its extracted wires, at SS. They will
 change with every clock-tree run.
 
 ===========  =======================  ========  =========  ========
 Clock        Sinks                    Min (ps)  Mean (ps)  Max (ps)
 ===========  =======================  ========  =========  ========
-``clk``      Port registers (639)     349.1     373.2      407.3
-``clk``      Free registers (3,296)   349.1     377.7      407.3
-``clk``      Gated registers (4,048)  358.9     386.3      423.0
-``clk``      Clock gates (109)        246.7     280.1      305.4
-``clk``      Macros (16)              368.2     382.8      434.4
-``reg_clk``  Port registers (55)      139.3     143.1      145.8
-``reg_clk``  All registers (81)       139.3     142.8      145.8
+``clk``      Port registers (639)     350.3     374.1      410.7
+``clk``      Free registers (3,296)   350.3     378.1      410.7
+``clk``      Gated registers (4,048)  359.1     387.2      423.3
+``clk``      Clock gates (109)        246.9     281.0      305.1
+``clk``      Macros (16)              368.6     384.2      434.6
+``reg_clk``  Port registers (55)      139.3     143.2      146.1
+``reg_clk``  All registers (81)       139.3     142.9      146.1
 ===========  =======================  ========  =========  ========
 
 The port budgets count from the mean arrival at the block's registers. For
 them to hold, the chip's tree must deliver ``clk`` to the block's pin about
-373 ps ahead of the core registers that talk to the block, or the chip's
+374 ps ahead of the core registers that talk to the block, or the chip's
 timing must use the block's Liberty models, whose arcs include the delay. In the
-SS model of run R09, for example, ``iss_ld_valid[0]`` switches 571.5 ps after
+SS model of run R16, for example, ``iss_ld_valid[0]`` switches 435.3 ps after
 ``clk`` into 1.44 fF.
 
 Resets
@@ -166,13 +168,13 @@ Every flop except the two stages of each reset synchroniser is replaced by an
 ``SDFH`` scan flop after synthesis, and the flops are stitched into eight
 chains after global placement. Chains 0 to 6 take the ``clk`` flops in bands
 from south to north, with lengths equal within one flop, and chain 7 takes
-every ``reg_clk`` flop. The lengths below are those of run R09.
+every ``reg_clk`` flop. The lengths below are those of run R16.
 
 =====================  ===========  =====  ===============================
 Chains                 Clock        Flops  ``scan_out`` against ``scan_in``
 =====================  ===========  =====  ===============================
-0, 1, 2, 4 and 5       ``clk``      1,041  Inverted
-3 and 6                ``clk``      1,042  True
+0                      ``clk``      1,048  True
+1 to 6                 ``clk``      1,049  Inverted
 7                      ``reg_clk``  79     Inverted
 =====================  ===========  =====  ===============================
 
@@ -182,9 +184,10 @@ a clock domain, and no chain ends on the first stage of a synchroniser. The
 stitch step writes the order of every chain, with the inversion of each
 stage, to ``scan_chains.txt`` beside the placed database
 (``build/lopper_lsu/``). Pattern generation must take it from there, because
-``make views`` does not copy it. The scan shift simulation of run R09 shifted
-a pattern through all eight chains of the final netlist (2,244 shift cycles).
-In that run ``scan_in[7]`` reaches its first flop without a port buffer.
+``make views`` does not copy it. The scan shift simulation of run R16 shifted
+a pattern through all eight chains of the final netlist (2,258 shift cycles).
+In that run every ``scan_in`` meets a hold buffer or a ``BUFx2_ASAP7_75t_R``
+before its first flop.
 
 Power and IR drop
 -----------------
@@ -193,9 +196,9 @@ The block is fed at its M9 pins, which the core's grid joins. The pins are
 1.6 um wide straps over the full core height, VDD and VSS 2.4 um apart and
 each repeating every 10.8 um, so the core's M9 straps must use the same pitch
 and line up with them. Inside, the grid has M1 and M2 rails on every row,
-vertical M5 strap pairs every 5.4 um, and horizontal M8 and vertical M9 straps
-every 10.8 um. The macros' M4 supply stripes join the M5 straps that cross
-them.
+vertical M5 strap pairs every 5.4 um, horizontal M8 straps every 5.4 um and
+vertical M9 straps every 10.8 um. The macros' M4 supply stripes join the M5
+straps that cross them.
 
 The specification gives 2% of 0.63 V (12.6 mV) per rail of static IR drop to
 this block, measured from its M9 pins at SS, with 1.2 mW for each macro and
@@ -205,10 +208,12 @@ the chip level. This is the outcome of the design review ("Design review of
 the Lopper-LSU plan", section D7), which found 1.3% to 2.7% for the core's
 grid on this kit and made no change to the block.
 
-The sign-off run in R09 found 2.04% on VDD and 2.09% on VSS, at the bank-3
-macros of copies 1 and 2 beside the central gap, so the block misses its own
-share for now. The sign-off power check of that run gives 71.8 mW for the
-block.
+The sign-off run of R16 found 1.10% (6.93 mV) on VDD and 1.14% (7.20 mV) on
+VSS, at the bank-3 macros of copies 1 and 2 beside the central gap, so the
+block meets its own share. The sign-off power check of that run gives 71.9 mW
+for the block on the workload run. Both figures are estimates, because the
+macros' power is only what their typical-only view and the 1.2 mW per macro
+give.
 
 M7 reservation
 --------------
@@ -222,8 +227,8 @@ of the tracks so far are reserved, unless it lies beside an M5 strap, where
 the via stacks up to M8 land. The next clear track is then reserved in its
 place. The reserved tracks are therefore not evenly spaced, and the core must
 take their positions from the abstract rather than from a fixed period. In run
-R09 the script reserved 1,149 of the 3,445 tracks, and the abstract leaves
-them free between 1,046 M7 obstruction strips. Every other layer is obstructed
+R16 the script reserved 1,149 of the 3,445 tracks, and the abstract leaves
+them free between 1,036 M7 obstruction strips. Every other layer is obstructed
 over the whole block.
 
 The tracks lie on the kit's M7 grid (x = 0.016 + 0.064 n um from the block's
@@ -237,12 +242,12 @@ Instances on the die
 
 The chip carries one block per core, 96 on the die, all from the same views.
 They hold 1,536 macros and take 3.13 mm2 of die area. At the figure of the
-sign-off power check in run R09 they draw about 6.9 W. Each instance brings
-its own eight chains, 768 in all, which the chip's test logic must chain or
-compress. The pin edges follow the core's data flow (dispatch and retire to
-the north, the pipes to the south, wakeup to the west and the register port
-to the east), so every instance normally stands in the same orientation
-relative to its core.
+sign-off power check in run R16 they draw about 6.9 W, an estimate for the
+same reason as the block's figure. Each instance brings its own eight chains,
+768 in all, which the chip's test logic must chain or compress. The pin edges
+follow the core's data flow (dispatch and retire to the north, the pipes to the
+south, wakeup to the west and the register port to the east), so every
+instance normally stands in the same orientation relative to its core.
 
 Macro placement and bank mapping
 --------------------------------
@@ -285,7 +290,7 @@ The functional session of each corner extracts the wires of the final
 database as the sign-off timing does, with ``extract_parasitics``, the
 platform's extraction rules and its via resistances, taking the max RC corner
 for SS and the min RC corner for FF. The ASAP7 rules hold a single process
-corner, so the two files carry the same values. On run R09's final database
+corner, so the two files carry the same values. On run R16's final database
 both files equal the sign-off run's own extractions of that layout line for
 line, apart from the date in their headers.
 
@@ -300,23 +305,28 @@ port loads in place, ``write_timing_model`` kept them in the model. Each input
 pin's capacitance carried the 10 fF on top of its own, and the clock-to-output
 tables were built on arrivals that already held the output load, so a timer
 reading them at 10 fF counted it twice (about 30 ps at SS in shift mode on run
-R09, derates set aside). Written without the loads, the model read within
-4.2 ps of the flat timing at 10 fF, and its input capacitances are 10 fF lower
-(``disp_src_tag[48]`` 23.5 fF where the earlier SS model gave 33.5 fF).
+R09, derates set aside). Written without the loads, the model of that run read
+within 4.2 ps of the flat timing at 10 fF, and its input capacitances are
+10 fF lower (``disp_src_tag[48]`` 23.5 fF where the earlier SS model gave
+33.5 fF).
 
 A model holds setup and hold against its clock pin with the clock tree inside, and clock-to-output tables over the load at the pin. A timer adds the
 pin's own capacitance, which is the block's wire to the pin, to the chip's
 load before it reads the table.
 
 In the shift models ``scan_en`` and ``test_mode`` have no arcs, since they are
-constant in that mode, and ``scan_out[0]`` and ``scan_out[1]`` have no
-clock-to-output arc. The flat timing of run R09 in shift finds no path to those
-two ports either. Chains 0 and 1 end on load-queue flops behind clock gates
-(``load_queue.entry_addr[677]`` and ``load_queue.entry_mask[117]``). With
-``scan_en`` at 1 the timer lists the CLK to GCLK arc of the load-queue clock
-gates as disabled by that constant, and it finds no path from those two flops
-at all. This is open, and how many other gated registers lose their shift
-checks the same way has not been counted.
+constant in that mode, and ``scan_out[1]`` to ``scan_out[4]`` have no
+clock-to-output arc. Chains 1 to 4 end on load-queue flops behind clock gates
+(``load_queue.entry_age[231]``, ``load_queue.entry_pc[150]``,
+``load_queue.entry_pc[395]`` and ``load_queue.entry_pc[450]``). The port timing
+of ``make views-check`` in shift finds no path to those four ports either, and in
+its session at SS the 4,048 registers behind the clock gates have no clock
+arrival. The sign-off's shift timing of run R16 does reach them. It times those
+four ports from the same flops with 5.70 to 5.78 ns of setup slack at SS, and it
+checks the gated registers in shift as well. The sign-off loads its own copies of
+the kit's sequential libraries, which is one difference between the sessions, but
+the cause has not been found. This is open, and the shift models must not be
+used for ``scan_out[1]`` to ``scan_out[4]`` until it is closed.
 
 Model against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -334,26 +344,25 @@ each kind for each corner and mode with the worst ports. It fails when a port
 or an arc stands on one side only, when a report section is missing or when a
 line cannot be read.
 
-The figures below are from run R09's final database, an earlier layout that is
-not clean and not signed off, so they will change with the next routed
-layout. A negative difference means that the model is optimistic.
+The figures below are from run R16's final database. A negative difference
+means that the model is optimistic.
 
 ===========  =============================  =============================  ===================================
 Corner/mode  Setup, model - flat            Hold, model - flat             Clock to output, model - flat
 ===========  =============================  =============================  ===================================
-SS, func     -31.5 ps (``wake_tag[0]``)     -31.4 ps (``ld_addr[73]``)     -34.5 ps (``disp_iq_free[0]``)
-FF, func     -17.8 ps (``wake_tag[0]``)     -17.5 ps (``ld_addr[73]``)     -19.6 ps (``scan_out[6]``)
-SS, shift    -43.7 ps (``rst_n``)           -31.4 ps (``ld_addr[73]``)     -34.5 ps (``disp_iq_free[0]``)
-FF, shift    -40.2 ps (``rst_n``)           -17.5 ps (``ld_addr[73]``)     -19.6 ps (``scan_out[6]``)
+SS, func     -27.1 ps (``wake_tag[3]``)     -28.0 ps (``st_addr[73]``)     -30.7 ps (``flush_valid``)
+FF, func     -15.6 ps (``st_addr[73]``)     -15.5 ps (``st_addr[73]``)     -16.7 ps (``scan_out[6]``)
+SS, shift    -57.5 ps (``rst_n``)           -28.9 ps (``rst_n``)           -30.7 ps (``flush_valid``)
+FF, shift    -33.8 ps (``rst_n``)           -17.6 ps (``rst_n``)           -16.7 ps (``scan_out[6]``)
 ===========  =============================  =============================  ===================================
 
-The differences are the SDC's 5% derates, which ``write_timing_model`` sets
-aside. In a trial with the derates set to 1.0 in the flat timing, the
-functional model at SS matched it to 0.0 ps on all 1,291 arcs. The chip's
-timing should therefore derate the models' clock-to-output arcs and keep about
-5% of the block's path delay as margin on their setup and hold. The largest
-figure, ``rst_n`` in shift, comes from its long path through the reset bypass
-to the registers' synchronous resets.
+On run R09's database the differences were the SDC's 5% derates, which
+``write_timing_model`` sets aside. With the derates set to 1.0 in the flat
+timing, the functional model at SS matched it to 0.0 ps on all 1,291 arcs.
+That trial was not repeated on R16. The chip's timing should therefore derate the models' clock-to-output
+arcs and keep about 5% of the block's path delay as margin on their setup and
+hold. The largest figure, ``rst_n`` in shift, comes from its long path through
+the reset bypass to the registers' synchronous resets.
 
 There is no TT model. The macros have an abstract only, so their cells are
 empty in the GDS and the chip must merge the memory release's layout for

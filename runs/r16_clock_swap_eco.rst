@@ -65,10 +65,10 @@ empty for the run, since the ECO had read both checks met. The verdict is **SIGN
 Figure (sign-off run)                  R15             R16
 =====================================  ==============  ==============
 setup, func, SS                        -11.7 ps        +2.0 ps
-setup, func, TT / FF                   met / met       +297.9 / +418.9 ps
+setup, func, TT / FF                   met / met       +297.9 / +418.9
 hold, func and shift, FF               -3.3 ps         +0.4 ps
-hold, func and shift, SS / TT          met / met       +26.2 / +11.9 ps
-failing endpoints                      1 setup, 3 hold 0
+hold, func and shift, SS / TT          met / met       +26.2 / +11.9
+failing endpoints                      4               0
 clk port skew at SS                    28.7 ps         28.9 ps
 clock slew at TT                       50.9 ps         50.9 ps
 IR drop, VDD / VSS                     1.10 / 1.14%    1.10 / 1.14%
@@ -87,9 +87,18 @@ both modes: +2.0 and +0.4 ps.
 
 Own checks on the final database: floorplan and scan 18 of 18 (SLVT 15,866 of 71,081 cells,
 22.3%), scan shift 8 of 8 chains, four-state reset 12 of 12. The clock report gives the clk
-port registers -23.8 to +36.6 ps about their mean of 374.1 ps, the macros -15.6 to +50.4 ps
-about the register mean, and gated and free registers 9.1 ps apart, so the tree still meets
+port registers -23.8 to +36.6 ps about their mean of 374.1 ps, the macros -14.5 to +51.5 ps
+about the mean of all clk registers (383.1 ps), and gated and free registers 9.1 ps apart, so the tree still meets
 its targets (Lopper-LSU specification and plan, section Clock tree).
+
+Release run and views
+---------------------
+
+On the same final database, ``signoff run signoff/lopper_lsu.toml --release`` in the project
+folder gave SIGNOFF PASS with 30 checks passed, the lock check and the record check against
+this run's runs/signoff.csv among them (runs/reports/r16_release.txt). ``make views
+views-check`` built the abstract, both SPEF files and the four timing models, and the check
+passed with the models 15.5 to 57.5 ps optimistic against flat timing.
 
 What R16 leaves
 ---------------

@@ -1,0 +1,96 @@
+Lopper-LSU release 1.0
+======================
+
+Release 1.0 is the frozen ``lopper_lsu`` block (RTL of commit 7a6d045) closed on ASAP7 at
+800 MHz, SS, 0.63 V, 100 C, with its 16 ``fakeram7_256x32`` macros. Its layout is the final
+database of run R16, and the release commit is tagged v1.0.
+
+Contents
+--------
+
+=====================================  ========================================================
+Item                                   Where
+=====================================  ========================================================
+RTL, one module per file               rtl/ (top ``lopper_lsu``)
+Testbench and macro model              tb/
+Reference model and Murphi models      model/
+Constraints, functional and shift      constraints/
+Flow, synthesis to GDS and ECO         flow/, driven by the Makefile
+Sign-off configuration and limits      signoff/
+Specification, interface, review       doc/ (Lopper-LSU specification and plan, interface,
+                                       design review)
+Integration and macro notes            doc/ (integration notes, macro placement and bank
+                                       mapping)
+Run records                            runs/
+=====================================  ========================================================
+
+The hand-off views (GDS, abstract LEF, Liberty models at SS and FF in both modes, the netlist,
+SPEF at SS and FF, and the SDC of each mode) are built by ``make views`` into
+``build/lopper_lsu/views/`` and are not committed.
+
+Acceptance
+----------
+
+========================================================  ==========================================
+Criterion (specification)                                  Shown by
+========================================================  ==========================================
+Sign-off passes with the new macros                        R16's sign-off run, SIGNOFF PASS (its
+                                                           record in runs/), and the release run
+                                                           (below)
+Prediction latency at five cycles or fewer                 bench run ``+test=predict``, 5 cycles
+                                                           (goal ``bench_max_prediction_latency``)
+Predictions match the reference model entry for entry      ``+test=predict`` on the RTL (bench
+                                                           check) and on the synthesised and final
+                                                           netlists (gatesim check, 22 of 22)
+========================================================  ==========================================
+
+Sign-off
+--------
+
+``make signoff`` ran the ECO, finish, GDS, the whole sign-off run and the project's own scripts
+on R15's routed database (run R16). The sign-off command gave SIGNOFF PASS with 28 checks
+passed. The floorplan and scan check (18 of 18), the clock report, the scan shift simulation
+(8 of 8 chains) and the four-state reset simulation (12 of 12) passed on the same final
+database. The release run, ``signoff run signoff/lopper_lsu.toml --release``, gave SIGNOFF PASS
+in the project folder on the same database, with 30 checks passed, the lock and record checks
+among them. Frozen, antenna, rebuilt and levels had nothing to judge.
+
+``make views views-check`` built every hand-off view from the same final database, and the
+check compared each of the four models with flat timing without a failure.
+
+Slack, power and IR drop rest on the typical-only timing view of the macro, so they are
+estimates.
+
+Known misses and weaknesses
+---------------------------
+
+* ``make signoff`` has not run from a clean checkout in one go. The final database was built
+  by ``make`` in three clean clones, joined by their content stamps: R11's stages up to
+  hold, R15's global and detailed routing, and R16's ECO to sign-off. The whole chain takes
+  about 6 h 30 min on this machine, the router alone 3 h 37 min on 12 threads.
+* The margins are thin, with +2.0 ps of setup at SS and +0.4 ps of hold at FF. The hold path
+  ends at a macro write-data pin.
+* The free-count registers stand at their north pins, far from the load-queue logic that
+  drives them, and their paths have the least setup margin in the block.
+* The timing models read 15.5 to 57.5 ps optimistic against flat timing on R16's final
+  database. On R09's layout the same difference was the 5% derate that ``write_timing_model``
+  leaves out (Lopper-LSU integration notes, section Model against flat timing).
+* In shift, the timing models have no arc to ``scan_out[1]`` to ``scan_out[4]``, whose chains
+  end on load-queue flops behind clock gates. The sign-off's shift timing does reach them, and
+  the cause is not found.
+* The macros have an abstract only, so their cells are empty in the GDS.
+* The bench, RTL and model weaknesses are listed in the specification (section Verification).
+
+Rebuilding
+----------
+
+From a clean checkout, with the tools that the README lists:
+
+.. code-block:: sh
+
+   make ci
+   make signoff
+   make views views-check
+
+``make signoff`` builds every stage from the committed files and ends with the sign-off run
+and the project's own scripts.

@@ -7,6 +7,10 @@ on four fakeram7_256x32 banks. Dispatch delivers four memory ops a cycle, the qu
 and two stores a cycle oldest-first, and two store searches a cycle find younger loads that ran too
 early. It is one flat level, `lopper_lsu`, closed on ASAP7 at 800 MHz (SS, 0.63 V, 100 C).
 
+This commit is **release 1.0** (tag v1.0). The sign-off run and the release run on the final
+database of run R16 both gave SIGNOFF PASS. `make signoff` has not yet run from a clean checkout in one go
+(State, below).
+
 ![Layout](runs/layout.png)
 
 The picture is the final database of run R16 (RTL of commit 7a6d045), fill left out: macros in
@@ -50,7 +54,7 @@ are estimates.
 | Scan chains | eight chains, 0 to 6 on clk and balanced, 7 on reg_clk | 1,048 to 1,049 flops on chains 0 to 6, 79 on chain 7 (floorplan check on the final database) | met |
 | Scan shift (own simulation) | every chain shifts a pattern through | 8 of 8 chains pass on the final netlist of R16 | met |
 | Four-state reset (Icarus) | no control output unknown after reset | 12 of 12 checks pass on the final netlist of R16 | met |
-| Clock tree | designed targets (doc/plan.rst, Clock tree) | clk port registers -23.8 to +36.6 ps about their mean of 374.1 ps, macros -15.6 to +50.4 ps about the register mean, gated and free flops 9.1 ps apart (clock report on the extracted final database) | met |
+| Clock tree | designed targets (doc/plan.rst, Clock tree) | clk port registers -23.8 to +36.6 ps about their mean of 374.1 ps, macros -14.5 to +51.5 ps about the mean of all clk registers (383.1 ps), gated and free flops 9.1 ps apart (clock report on the extracted final database) | met |
 
 ## State
 
@@ -86,9 +90,13 @@ Closed:
   global routes at -6.9 ps where its extraction read -14.1 ps; `make final-timing` equals the
   sign-off's setup at SS and hold at FF on R15's and R16's final databases.
 * Hand-off views: `make views` builds the abstract, SPEF at SS and FF, and Liberty models in
-  func and shift, and `make views-check` compares the models with flat timing (checked on R09's
-  final database; the models read 17.5 to 43.7 ps optimistic, which is the 5% derate that
-  write_timing_model leaves out).
+  func and shift, and `make views-check` compares the models with flat timing. On R16's final
+  database the check passed at both corners in both modes, with the models 15.5 to 57.5 ps
+  optimistic (the largest at rst_n in shift at SS). On R09 the same difference was the 5% derate
+  that write_timing_model leaves out (Lopper-LSU integration notes, section Model against flat timing).
+* Release 1.0: `signoff run signoff/lopper_lsu.toml --release` on R16's final database in the
+  project folder gave SIGNOFF PASS with 30 checks passed, lock and record among them
+  (runs/reports/r16_release.txt). The release note stands in doc/ (Lopper-LSU release 1.0).
 
 Open (details in the run records):
 
@@ -109,8 +117,10 @@ Open (details in the run records):
   functional constraints, which cover those paths, but the difference is not explained.
 * Leaving the dense-pin cells out of synthesis (run R12, a trial to global routing) costs
   33 ps at the free counts, so it was not taken.
-* In shift, the timing models have no arc to scan_out[0] and scan_out[1], whose chains end
-  behind clock gates that the timer disables with scan_en at 1.
+* In shift, the timing models and the views check have no arc to scan_out[1] to scan_out[4],
+  whose chains end on load-queue flops behind clock gates, and the views check's shift session
+  gives the 4,048 gated registers no clock arrival. The sign-off's shift timing does time them
+  (5.70 to 5.78 ns of setup slack to those ports at SS). The cause is not found.
 * The known weaknesses of the bench, the RTL and the models are listed in doc/plan.rst
   (Verification).
 
@@ -146,6 +156,7 @@ as signed off.
 | `make cts` / `make hold` / `make global-route` / `make route` / `make eco` / `make finish` / `make gds` | Clock tree with setup repair, hold repair at SS and FF, global routing with setup and hold repair, detailed routing to convergence, its first session stopped after iteration `DRT_CHUNK` (default 7) and continued in a new one (`DRT_PASSES=N` bounds it for trials), flavour swaps for setup, slew and hold on the extracted wires, then on clock buffers for the paths that still fail, which keep every wire (`ECO_SCOPE=full` repairs with sizing and buffers and routes the changed nets again); routing, extraction, the ECO and finish run on `ROUTE_THREADS` (default 12), the other stages on `THREADS` (default 8), fill and final views (database, DEF, netlist, SPEF) with `make final-timing` at SS and FF in both modes, GDS |
 | `make ir-estimate` / `make route-markers` / `make synth-units` | Static IR drop of the placed database (an estimate with default activity), the router's markers classed by what they touch with a map, synthesis with the units kept for the cell counts by unit |
 | `make signoff` | Everything above from the committed files, then the whole sign-off run and the project's own scripts on the final views |
+| `signoff run signoff/lopper_lsu.toml --release -j 12 --out build/signoff/release` | The release run on the final database that `make signoff` built: every check, with nothing allowed to stay open, and the run's figures compared with runs/signoff.csv |
 | `make views` / `make views-check` | Hand-off views in build/lopper_lsu/views/: the abstract LEF with the core's M7 tracks free, SPEF at SS (max RC) and FF (min RC), Liberty models at SS and FF in func and shift, and copies of the GDS, netlist and both mode SDCs; then each model against the flat timing of the final database |
 | `make model` | The Murphi models of the ordering protocol and pipeline (outside CI) |
 | `make bench` | The testbench through `signoff run --only lock,design,bench` |
