@@ -7,9 +7,8 @@ foreach flavour {R L SL} {
 }
 read_lef $kit/lef/fakeram7_256x32.lef
 set corner_dir [dict get {slow . fast FF} $::env(CORNER)]
-foreach lib [lsort [glob $kit/lib/$corner_dir/*.lib]] {
-  read_liberty $lib
-}
+source flow/timing_libs.tcl
+read_timing_libs $kit/lib/$corner_dir/*.lib [file dirname $::env(DB)]/timing_lib
 read_db $::env(DB)
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)

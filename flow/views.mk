@@ -9,7 +9,7 @@ VIEWS_ENV = KIT_DIR=$(KIT_DIR) OUT=$(BUILD_DIR) DB=$(BUILD_DIR)/final.odb PLATFO
 .PHONY: views views-check
 views: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEW_SPEF) $(VIEW_MODELS) $(VIEW_COPIES) $(VIEW_SDC)
 
-$(BUILD_DIR)/stamps/views.sum: $(BUILD_DIR)/final.odb flow/views.tcl constraints/$(DESIGN_NAME).sdc \
+$(BUILD_DIR)/stamps/views.sum: $(BUILD_DIR)/final.odb flow/views.tcl flow/timing_libs.tcl constraints/$(DESIGN_NAME).sdc \
   constraints/$(DESIGN_NAME)_shift.sdc $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/setRC.tcl FORCE
 	$(content_stamp)
 
@@ -56,16 +56,16 @@ define port_timing_session
 	grep '^port_timing:' $(BUILD_DIR)/logs/$(notdir $(@:.txt=.log))
 endef
 
-$(BUILD_DIR)/reports/port_timing_slow_func.txt: $(VIEWS_DIR)/$(DESIGN_NAME)_ss.lib scripts/port_timing.tcl
+$(BUILD_DIR)/reports/port_timing_slow_func.txt: $(VIEWS_DIR)/$(DESIGN_NAME)_ss.lib scripts/port_timing.tcl flow/timing_libs.tcl
 	$(call port_timing_session,slow,ss,func)
 
-$(BUILD_DIR)/reports/port_timing_fast_func.txt: $(VIEWS_DIR)/$(DESIGN_NAME)_ff.lib scripts/port_timing.tcl
+$(BUILD_DIR)/reports/port_timing_fast_func.txt: $(VIEWS_DIR)/$(DESIGN_NAME)_ff.lib scripts/port_timing.tcl flow/timing_libs.tcl
 	$(call port_timing_session,fast,ff,func)
 
-$(BUILD_DIR)/reports/port_timing_slow_shift.txt: $(VIEWS_DIR)/$(DESIGN_NAME)_shift_ss.lib scripts/port_timing.tcl
+$(BUILD_DIR)/reports/port_timing_slow_shift.txt: $(VIEWS_DIR)/$(DESIGN_NAME)_shift_ss.lib scripts/port_timing.tcl flow/timing_libs.tcl
 	$(call port_timing_session,slow,ss,shift)
 
-$(BUILD_DIR)/reports/port_timing_fast_shift.txt: $(VIEWS_DIR)/$(DESIGN_NAME)_shift_ff.lib scripts/port_timing.tcl
+$(BUILD_DIR)/reports/port_timing_fast_shift.txt: $(VIEWS_DIR)/$(DESIGN_NAME)_shift_ff.lib scripts/port_timing.tcl flow/timing_libs.tcl
 	$(call port_timing_session,fast,ff,shift)
 
 views-check: $(PORT_TIMING)

@@ -27,9 +27,8 @@ switch $mode {
     error "views: MODE is $mode, not func or shift"
   }
 }
-foreach lib [lsort [glob $::env(KIT_DIR)/$libraries]] {
-  read_liberty $lib
-}
+source flow/timing_libs.tcl
+read_timing_libs $::env(KIT_DIR)/$libraries $::env(OUT)/timing_lib
 
 set database $::env(OUT)/final.odb
 if {[info exists ::env(DB)]} {

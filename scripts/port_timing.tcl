@@ -1,9 +1,8 @@
 # Flat timing of the final database at its ports, in the terms of the Liberty model
 set kit $::env(KIT_DIR)
 set corner_dir [dict get {slow . fast FF} $::env(CORNER)]
-foreach lib [lsort [glob $kit/lib/$corner_dir/*.lib]] {
-  read_liberty $lib
-}
+source flow/timing_libs.tcl
+read_timing_libs $kit/lib/$corner_dir/*.lib [file dirname $::env(DB)]/timing_lib
 read_db $::env(DB)
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
