@@ -315,18 +315,19 @@ pin's own capacitance, which is the block's wire to the pin, to the chip's
 load before it reads the table.
 
 In the shift models ``scan_en`` and ``test_mode`` have no arcs, since they are
-constant in that mode, and ``scan_out[1]`` to ``scan_out[4]`` have no
-clock-to-output arc. Chains 1 to 4 end on load-queue flops behind clock gates
-(``load_queue.entry_age[231]``, ``load_queue.entry_pc[150]``,
-``load_queue.entry_pc[395]`` and ``load_queue.entry_pc[450]``). The port timing
-of ``make views-check`` in shift finds no path to those four ports either, and in
-its session at SS the 4,048 registers behind the clock gates have no clock
-arrival. The sign-off's shift timing of run R16 does reach them. It times those
-four ports from the same flops with 5.70 to 5.78 ns of setup slack at SS, and it
-checks the gated registers in shift as well. The sign-off loads its own copies of
-the kit's sequential libraries, which is one difference between the sessions, but
-the cause has not been found. This is open, and the shift models must not be
-used for ``scan_out[1]`` to ``scan_out[4]`` until it is closed.
+constant in that mode. The shift models hold 1,293 arcs, the same set that the
+flat timing finds, among them the clock-to-output arcs of ``scan_out[1]`` to
+``scan_out[4]``, whose chains end on load-queue flops behind clock gates.
+``disp_lq_free[6]`` is tied to 0 at the chosen load-queue depth, so it has no
+arc in any model.
+
+Note that the kit's clock gates carry a ``when`` condition on their CLK to GCLK
+fall arc. With ``scan_en`` held at 1 the timer then launches no path from the
+4,048 flops behind the gates, and the first shift models of run R16 had no arc
+to those four ports. The sessions that write and check the models, and
+``make final-timing``, therefore read copies of the sequential libraries
+without that condition, as the sign-off's timing does. A chip team that times
+the block flat in shift with the kit's own libraries must do the same.
 
 Model against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -344,8 +345,9 @@ each kind for each corner and mode with the worst ports. It fails when a port
 or an arc stands on one side only, when a report section is missing or when a
 line cannot be read.
 
-The figures below are from run R16's final database. A negative difference
-means that the model is optimistic.
+The figures below are from run R16's final database, with the sequential
+libraries read as described above. A negative difference means that the model
+is optimistic.
 
 ===========  =============================  =============================  ===================================
 Corner/mode  Setup, model - flat            Hold, model - flat             Clock to output, model - flat

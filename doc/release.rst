@@ -56,7 +56,8 @@ in the project folder on the same database, with 30 checks passed, the lock and 
 among them. Frozen, antenna, rebuilt and levels had nothing to judge.
 
 ``make views views-check`` built every hand-off view from the same final database, and the
-check compared each of the four models with flat timing without a failure.
+check compared each of the four models with flat timing without a failure (1,291 arcs in func
+and 1,293 in shift).
 
 Slack, power and IR drop rest on the typical-only timing view of the macro, so they are
 estimates.
@@ -75,9 +76,10 @@ Known misses and weaknesses
 * The timing models read 15.5 to 57.5 ps optimistic against flat timing on R16's final
   database. On R09's layout the same difference was the 5% derate that ``write_timing_model``
   leaves out (Lopper-LSU integration notes, section Model against flat timing).
-* In shift, the timing models have no arc to ``scan_out[1]`` to ``scan_out[4]``, whose chains
-  end on load-queue flops behind clock gates. The sign-off's shift timing does reach them, and
-  the cause is not found.
+* The kit's clock gates carry a ``when`` condition on their CLK to GCLK fall arc that hides
+  the flops behind the gates from a timer in shift. The project's timing sessions read the
+  sequential libraries without it, and a chip team that times the block flat in shift must do
+  the same (Lopper-LSU integration notes, section Hand-off views).
 * The macros have an abstract only, so their cells are empty in the GDS.
 * The bench, RTL and model weaknesses are listed in the specification (section Verification).
 

@@ -100,6 +100,25 @@ this run's runs/signoff.csv among them (runs/reports/r16_release.txt). ``make vi
 views-check`` built the abstract, both SPEF files and the four timing models, and the check
 passed with the models 15.5 to 57.5 ps optimistic against flat timing.
 
+The first shift models had no clock-to-output arc to ``scan_out[1]`` to ``scan_out[4]``, and
+in the check's shift session at SS the 4,048 flops behind the clock gates launched no path.
+The kit's clock gates carry a ``when`` condition, ``(ENA) + (!ENA * SE)``, on their CLK to
+GCLK fall arc, and with ``scan_en`` held at 1 the timer found no launch from the gated flops.
+A session on copies of the sequential libraries without that condition (10 arcs a library)
+timed ``load_queue.entry_age[231]`` to ``scan_out[1]`` at once (5.81 ns of slack, with no
+wire parasitics loaded). The sign-off's own copies of those libraries lack the same condition.
+``make final-timing``, the views and the views check now read such copies
+(flow/timing_libs.tcl, commit 15ab40a). On the same final database:
+
+==============================  ===============  ===============
+Figure                          kit libraries    without the condition
+==============================  ===============  ===============
+final-timing, shift, SS hold    +44.1 ps         +26.2 ps (sign-off +26.2 ps)
+final-timing, shift, FF hold    +0.4 ps          +0.4 ps (sign-off +0.4 ps)
+shift model arcs                1,279            1,293
+views check                     passed           passed
+==============================  ===============  ===============
+
 What R16 leaves
 ---------------
 

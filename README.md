@@ -94,6 +94,16 @@ Closed:
   database the check passed at both corners in both modes, with the models 15.5 to 57.5 ps
   optimistic (the largest at rst_n in shift at SS). On R09 the same difference was the 5% derate
   that write_timing_model leaves out (Lopper-LSU integration notes, section Model against flat timing).
+* Shift timing in the project's own sessions: the kit's clock gates carry a when condition on
+  their CLK to GCLK fall arc, which with scan_en held at 1 left the 4,048 flops behind the gates
+  without a launch in `make final-timing`, the views and the views check. The first shift
+  models of R16 had no arc to scan_out[1] to scan_out[4], and final-timing read hold +44.1 ps
+  in shift at SS where the sign-off read +26.2 ps. Those sessions now read the sequential
+  libraries without that condition (flow/timing_libs.tcl), as the sign-off's timing does. On
+  R16's final database final-timing then equals the sign-off in shift too (hold +26.2 ps at
+  SS, +0.4 ps at FF), and the shift models hold all 1,293 arcs of the flat timing. This is the
+  likely cause of R14's final-timing leaving scan inputs behind clock gates unconstrained in
+  shift, which was not run again on R14.
 * Release 1.0: `signoff run signoff/lopper_lsu.toml --release` on R16's final database in the
   project folder gave SIGNOFF PASS with 30 checks passed, lock and record among them
   (runs/reports/r16_release.txt). The release note stands in doc/ (Lopper-LSU release 1.0).
@@ -111,16 +121,8 @@ Open (details in the run records):
 * The free-count registers stand at their north pins, about 160 um from the load-queue logic
   that drives them, so their D nets are long (R16 record). A placement that pulls them
   toward their logic would give the free-count paths real margin.
-* On R14's final database `make final-timing` in shift at FF left the scan inputs behind some
-  clock gates unconstrained, where the sign-off read -5.2 ps in shift as in func. On R15 and
-  R16 both read the same hold in shift as in func. The flow's hold repairs time the
-  functional constraints, which cover those paths, but the difference is not explained.
 * Leaving the dense-pin cells out of synthesis (run R12, a trial to global routing) costs
   33 ps at the free counts, so it was not taken.
-* In shift, the timing models and the views check have no arc to scan_out[1] to scan_out[4],
-  whose chains end on load-queue flops behind clock gates, and the views check's shift session
-  gives the 4,048 gated registers no clock arrival. The sign-off's shift timing does time them
-  (5.70 to 5.78 ns of setup slack to those ports at SS). The cause is not found.
 * The known weaknesses of the bench, the RTL and the models are listed in doc/plan.rst
   (Verification).
 
