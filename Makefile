@@ -3,9 +3,11 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 export TERM := dumb
 THREADS ?= 8
-# Detailed routing, extraction, the ECO and finish run on more threads (R11 and R13). A result
-# repeats exactly only at the same count, so each stage keeps its own.
-ROUTE_THREADS ?= 12
+# Detailed routing, extraction, the ECO and finish run on every core, since nothing else runs
+# beside them. A result repeats exactly only at the same count, so each stage keeps its own.
+ROUTE_THREADS ?= 15
+# Jobs of the whole sign-off run, which leaves three cores to the project's own checks
+SIGNOFF_JOBS ?= 12
 # Last iteration of the detailed router (-droute_end_iter) for trials; empty routes to convergence
 DRT_PASSES ?=
 # The post-route ECO: swap (flavour swaps, no wire changes) or full (sizing, buffers and routing)
@@ -191,15 +193,21 @@ clock-report: $(BUILD_DIR)/final.odb
 	sed -n '/^Clock arrival/,$$p' $(BUILD_DIR)/reports/clock_report.txt
 
 # The whole level from the committed files to GDS, the sign-off command and the project's own
-# checks. Each part runs even when an earlier one fails, and the target fails if any did.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# checks. The own checks run beside the sign-off run on three cores, with their output in one log
+# printed at the end. Each part runs even when an earlier one fails, and the target fails if any
+# did. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.odb
+	mkdir -p $(BUILD_DIR)/logs
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
-	$(PYTHON) scripts/check_floorplan.py --placed $(BUILD_DIR)/final.odb $(BUILD_DIR) || status=1; \
-	$(MAKE) clock-report || status=1; \
-	$(MAKE) scan-sim NETLIST=$(BUILD_DIR)/final.v || status=1; \
-	$(MAKE) reset-sim NETLIST=$(BUILD_DIR)/final.v || status=1; \
+	{ own=0; \
+	  $(PYTHON) scripts/check_floorplan.py --placed $(BUILD_DIR)/final.odb $(BUILD_DIR) || own=1; \
+	  $(MAKE) clock-report THREADS=3 || own=1; \
+	  $(MAKE) scan-sim NETLIST=$(BUILD_DIR)/final.v || own=1; \
+	  $(MAKE) reset-sim NETLIST=$(BUILD_DIR)/final.v || own=1; \
+	  exit $$own; } > $(BUILD_DIR)/logs/own_checks.log 2>&1 & own_pid=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	wait $$own_pid || status=1; \
+	cat $(BUILD_DIR)/logs/own_checks.log; \
 	exit $$status
 
 bench:

@@ -698,11 +698,22 @@ stay listed until a test or a change removes them.
   slot's compare is caught only when the targeted store's age has the other value.
   Byte masks are swept exhaustively on the same-cycle bypass, and only randomly on the
   per-entry compare.
-* Three drawn mutants survive and are argued, not proved, to change no output: the slot 3
-  result decode of issue-queue entry 1 (it shows only on an entry that a flush freed in
-  t+3), the eighth element of the issue queue's merged offer list (read only when all
-  four offered entries are kept) and the core side's capture of the held write flag outside
-  the start of an access (the hold registers cannot change during a legal access).
+* Two drawn mutants survive, and from the RTL we find that neither can change an output,
+  so no test at the ports can catch them. The sign-off's proof did not finish within its
+  time on either.
+
+  * Slot 3's decode of issue-queue entry 1 without its stage-4 valid. The stage-4 entry
+    number is zero unless stage 3 held a load, so the mutant acts only when slot 3's load
+    in entry 1 was removed in t+3. It then marks that entry's prediction done, which
+    clears the pending bit of an entry that is already free. The targets carry the valid,
+    so no wait bit is written, and the next write of the entry sets pending again.
+  * The core side's capture of the held write flag in every cycle except the start of an
+    access. The flag is read only when an access completes, to return zero for a write.
+    The hold registers load only while the port is idle, so at a start the flag equals
+    that of the cycle before. They can change during an access only after a port reset
+    has withdrawn the request, and the core then completes it without an acknowledge.
+    The next access rewrites the read data before its own acknowledge.
+
 * The load queue has no guard against a load sent beyond the free count, and the
   issue queue drops such an op without a flag. Both are protocol errors that the
   bench asserts on, and the running free counts assume legal traffic.
