@@ -73,7 +73,7 @@ def parse_dump(path):
     dump = {
         "cells": [], "macros": [], "macro_pins": [], "ports": [], "blockages": [],
         "obstructions": [], "power": [], "markers": [], "hits": collections.defaultdict(list),
-        "pins": collections.defaultdict(list), "terms": collections.defaultdict(list),
+        "pins": collections.defaultdict(list), "terms": collections.defaultdict(list), "masters": {},
     }
     fields_wanted = {
         "dbu": 2, "die": 5, "core": 5, "cell": 7, "macro": 6, "macro_pin": 8, "port": 7,
@@ -94,6 +94,7 @@ def parse_dump(path):
                     dump[kind] = tuple(map(int, fields[1:5]))
                 elif kind == "cell":
                     dump["cells"].append((fields[1], fields[2], tuple(map(int, fields[3:7]))))
+                    dump["masters"][fields[1]] = fields[2]
                 elif kind == "macro":
                     dump["macros"].append((fields[1], tuple(map(int, fields[2:6]))))
                 elif kind == "macro_pin":
@@ -228,8 +229,11 @@ def owners(markers, dump):
         for inst, net in dump["terms"].get(index, ()):
             if net in nets:
                 cells[inst].add(net)
-        if any(len(found) == 2 for found in cells.values()):
+        marker["owner_master"] = None
+        shared = [inst for inst, found in sorted(cells.items()) if len(found) == 2]
+        if shared:
             marker["owner"] = "one cell"
+            marker["owner_master"] = dump["masters"].get(shared[0])
         elif len(set().union(*cells.values())) == 2:
             marker["owner"] = "two cells"
         elif cells:
@@ -345,7 +349,7 @@ def regions(markers, dump):
     return count, area
 
 
-def table(markers, abut_counts, abut_totals, region_counts, region_area, report_path, dump_path):
+def table(markers, dump, abut_counts, abut_totals, region_counts, region_area, report_path, dump_path):
     lines = [f"Markers of {report_path}, classed by what they touch ({len(markers)} markers)",
              f"Written by scripts/route_markers.py with the geometry of {dump_path}", ""]
     by_class = collections.Counter(marker["class"] for marker in markers)
@@ -391,6 +395,15 @@ def table(markers, abut_counts, abut_totals, region_counts, region_area, report_
                 lines.append(f"{rule:24s} {layer:5s}" + "".join(f"{split[name]:18d}" for name in owner_names))
     lines.append("")
 
+    lines.append("Markers between two nets of one cell, by the cell's master (20 or more), against its placed count")
+    lines.append(f"{'Master':34s} {'Markers':>8s} {'Cells':>7s} {'Per cell':>9s}")
+    placed = collections.Counter(cell[1] for cell in dump["cells"])
+    shared = collections.Counter(marker["owner_master"] for marker in markers if marker.get("owner_master"))
+    for master, count in shared.most_common():
+        if count >= 20:
+            lines.append(f"{master:34s} {count:8d} {placed[master]:7d} {count / placed[master]:9.2f}")
+    lines.append("")
+
     lines.append("Rule type by layer and class")
     short = ["power", "macro", "port", "M7", "pin", "other"]
     lines.append(f"{'Rule type':24s} {'Layer':5s}" + "".join(f"{name:>7s}" for name in short) + f"{'total':>7s}")
@@ -411,7 +424,7 @@ def table(markers, abut_counts, abut_totals, region_counts, region_area, report_
              "inside": "inside a cell, off its side edges", "no cell": "no cell in the row"}
     for place in ("abutting", "gap", "inside", "no cell"):
         share = 100 * abut_counts[place] / pin_total if pin_total else 0.0
-        if place in abut_totals:
+        if abut_totals.get(place):
             rate = abut_counts[place] / (abut_totals[place] / 1e6)
             lines.append(f"{names[place]:34s} {abut_counts[place]:8d} {share:6.1f}% {100 * abut_totals[place] / row_total:9.1f}% {rate:8.1f}")
         else:
@@ -513,7 +526,7 @@ def main():
     owners(markers, dump)
     abut_counts, abut_totals = abutment(markers, dump)
     region_counts, region_area = regions(markers, dump)
-    text = table(markers, abut_counts, abut_totals, region_counts, region_area, args.report, args.dump)
+    text = table(markers, dump, abut_counts, abut_totals, region_counts, region_area, args.report, args.dump)
     if args.table:
         with open(args.table, "w") as out:
             out.write(text)
