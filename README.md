@@ -7,9 +7,9 @@ on four fakeram7_256x32 banks. Dispatch delivers four memory ops a cycle, the qu
 and two stores a cycle oldest-first, and two store searches a cycle find younger loads that ran too
 early. It is one flat level, `lopper_lsu`, closed on ASAP7 at 800 MHz (SS, 0.63 V, 100 C).
 
-This commit is **release 1.0** (tag v1.0). The sign-off run and the release run on the final
-database of run R16 both gave SIGNOFF PASS. `make signoff` has not yet run from a clean checkout in one go
-(State, below).
+Release 1.0 is tag v1.0. Since then `make signoff` has run from a clean checkout in one go
+(run R17, commit a19a084): it took 5 h 3 min on this machine, gave SIGNOFF PASS, and rebuilt
+the final database of run R16, on which the release run was made, byte for byte (State, below).
 
 ![Layout](runs/layout.png)
 
@@ -19,20 +19,18 @@ register-port flops in ochre, and all other cells in light grey.
 
 ## Targets and results
 
-Figures come from run R16 (runs/r16_clock_swap_eco.rst): R15's routed database and its
-extraction, then `make signoff SIGNOFF_FLAGS=--record` at commit ed1e280 in a clean clone: the
-flavour-swap ECO with its clock-buffer step, finish, GDS, a whole `signoff run --record` and the
-project's own checks. R15's routing came from R11's hold-stage database (the RTL of commit
-7a6d045, built from a clean checkout of commit 3ca9028) through the global-route and route
-stages of commit 2c398dc (runs/r15_grt_margins.rst). The sign-off run gave **SIGNOFF PASS**: 28
-checks passed, and lock, frozen, antenna, rebuilt, levels and record had nothing to judge in the
-clone. The lock check passes in the project folder. The project's own scripts pass on the same
-final database. `make signoff` has not yet run from a clean checkout in one go, which the
-specification asks of a signed-off design, so the sign-off stands on runs R11, R15 and R16
-joined by their stamps. Slack, power and IR drop rest on the typical-only SRAM view, so they
-are estimates.
+Figures come from run R17 (runs/r17_clean_checkout.rst): `make signoff SIGNOFF_FLAGS=--record`
+in a fresh clone of commit a19a084 with an empty build folder, in one call, from synthesis
+through routing, the ECO, finish and GDS to a whole `signoff run --record` and the project's own
+checks. The sign-off run gave **SIGNOFF PASS**: 28 checks passed, and lock, frozen, antenna,
+rebuilt, levels and record had nothing to judge in the clone. The lock check passes in the
+project folder. The project's own scripts pass on the same final database. Every database from
+synthesis to the final one equals that of R16 (runs/r16_clock_swap_eco.rst) byte for byte, and
+the SPEF and GDS differ only in their write dates, so R16's figures,
+its ECO log and its release run stand for R17 too. Slack, power and IR drop rest on the
+typical-only SRAM view, so they are estimates.
 
-| Target (specification) | Limit | Measured (R16) | Status |
+| Target (specification) | Limit | Measured (R17) | Status |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1.25 ns | setup +2.0 ps in func at SS (disp_lq_free[3]), +297.9 ps at TT, +418.9 ps at FF; shift +826.7 ps at SS | met, estimate |
 | Hold at SS and FF | 8 ps uncertainty | +0.4 ps at FF at a write-data pin of predictor copy 3, bank 0, in both modes; +26.2 ps at SS, +11.9 ps at TT | met, estimate |
@@ -52,13 +50,13 @@ are estimates.
 | Bench, coverage, mutants, netlist bench | sign-off bars | bench 15 of 15 items; coverage 100% of lines and 99.5% of branches; mutants 29 of 30 and 19 of 20 caught; gatesim 22 of 22 on the final netlist | met |
 | Equivalence | synthesised and final netlists against the RTL | equiv 6 of 6; rtl 6 of 6 | met |
 | Scan chains | eight chains, 0 to 6 on clk and balanced, 7 on reg_clk | 1,048 to 1,049 flops on chains 0 to 6, 79 on chain 7 (floorplan check on the final database) | met |
-| Scan shift (own simulation) | every chain shifts a pattern through | 8 of 8 chains pass on the final netlist of R16 | met |
-| Four-state reset (Icarus) | no control output unknown after reset | 12 of 12 checks pass on the final netlist of R16 | met |
+| Scan shift (own simulation) | every chain shifts a pattern through | 8 of 8 chains pass on the final netlist of R17 | met |
+| Four-state reset (Icarus) | no control output unknown after reset | 12 of 12 checks pass on the final netlist of R17 | met |
 | Clock tree | designed targets (doc/plan.rst, Clock tree) | clk port registers -23.8 to +36.6 ps about their mean of 374.1 ps, macros -14.5 to +51.5 ps about the mean of all clk registers (383.1 ps), gated and free flops 9.1 ps apart (clock report on the extracted final database) | met |
 
 ## State
 
-The last whole sign-off run is that of run R16 (above); runs/signoff.csv holds its figures. RTL
+The last whole sign-off run is that of run R17 (above); runs/signoff.csv holds its figures. RTL
 freeze is declared at commit 7a6d045 (doc/plan.rst, RTL freeze), and the outline is frozen at R09's
 die. From here an RTL change needs a reason from a report, a review finding or a failing test,
 named in its commit message. signoff/pending is empty.
@@ -84,8 +82,11 @@ Closed:
 * Routing, LVS and parasitics: R14, R15 and R16 have no open net and no short. R11's 88 open nets were made by
   its swap-only ECO, whose global router in incremental mode destroyed their wires; the ECO
   no longer uses that mode, and its default scope changes no wire.
-* A clean checkout of commit c96fa51 on 8 threads rebuilt R11's synthesised netlist and its
-  floorplan, power-grid and global-placement databases byte for byte (runs/r13_full_eco.rst).
+* `make signoff` from a clean checkout in one go (run R17, commit a19a084): 5 h 3 min on this
+  machine, with every database equal to R16's. The stages up to global routing take 1 h 42 min
+  on 8 threads and the router 2 h 36 min on 15 threads (3 h 37 min on 12 in R15, beside other
+  work). The router's result does not follow its thread count: R17's routed database on 15
+  threads equals R15's on 12, and a first iteration on 10 threads gave the same marker counts.
 * Timing correlation: the wire RC fitted to R09's extraction (flow/layer_rc.tcl) read R11's
   global routes at -6.9 ps where its extraction read -14.1 ps; `make final-timing` equals the
   sign-off's setup at SS and hold at FF on R15's and R16's final databases.
@@ -110,12 +111,10 @@ Closed:
 
 Open (details in the run records):
 
-* `make signoff` has not run from a clean checkout in one go. R16's sign-off stands on three
-  clones joined by their stamps: R11's stages up to hold, R15's routing and extraction, and
-  R16's ECO to sign-off. The stages add up to about 6 h 30 min on this machine, over the
-  six-hour target: about 85 minutes before global routing on 8 threads, global routing 39
-  minutes, the router 3 h 37 min on 12 threads, extraction, finish and GDS about 10 minutes,
-  the ECO 12 minutes and the sign-off run 25 to 29 minutes on 12 jobs. The router is the limit.
+* The router takes half of `make signoff`. Its first iteration leaves 24,607 markers, most of
+  them M2 end-of-line keep-outs inside the complex AND-OR and OR-AND cells (AO221x1, AO222x2,
+  AO32x1, OA222x2) and M4 markers along four of the 41 power strap columns (R17 record). Both
+  are causes to cut at, and both change the layout.
 * The margins are thin (setup +2.0 ps, hold +0.4 ps at a macro pin), and both rest on the
   typical-only SRAM view. Any change before the ECO gives a new layout and needs a new run.
 * The free-count registers stand at their north pins, about 160 um from the load-queue logic
@@ -124,7 +123,9 @@ Open (details in the run records):
 * Leaving the dense-pin cells out of synthesis (run R12, a trial to global routing) costs
   33 ps at the free counts, so it was not taken.
 * The known weaknesses of the bench, the RTL and the models are listed in doc/plan.rst
-  (Verification).
+  (Verification), the two surviving mutants among them.
+* flow/eco_swap.tcl holds two six-line loops of the same shape (the setup and hold rounds on
+  clock buffers). They stay as they are, because R16 and R17 were built with that text.
 
 ## Layout of the repository
 
@@ -155,7 +156,7 @@ as signed off.
 |---|---|
 | `make ci` | The test command: `signoff run --only lock,design,bench,mutants,coverage` beside the flow to global placement, then the floorplan and scan check, `signoff run --early` on the global placement and the unit tests |
 | `make synth` / `make global-place` / `make place` | Synthesis; floorplan, power grid, scan swap, global placement, chain stitching and legalisation; design and timing repair (build/lopper_lsu/) |
-| `make cts` / `make hold` / `make global-route` / `make route` / `make eco` / `make finish` / `make gds` | Clock tree with setup repair, hold repair at SS and FF, global routing with setup and hold repair, detailed routing to convergence, its first session stopped after iteration `DRT_CHUNK` (default 7) and continued in a new one (`DRT_PASSES=N` bounds it for trials), flavour swaps for setup, slew and hold on the extracted wires, then on clock buffers for the paths that still fail, which keep every wire (`ECO_SCOPE=full` repairs with sizing and buffers and routes the changed nets again); routing, extraction, the ECO and finish run on `ROUTE_THREADS` (default 12), the other stages on `THREADS` (default 8), fill and final views (database, DEF, netlist, SPEF) with `make final-timing` at SS and FF in both modes, GDS |
+| `make cts` / `make hold` / `make global-route` / `make route` / `make eco` / `make finish` / `make gds` | Clock tree with setup repair, hold repair at SS and FF, global routing with setup and hold repair, detailed routing to convergence, its first session stopped after iteration `DRT_CHUNK` (default 7) and continued in a new one (`DRT_PASSES=N` bounds it for trials), flavour swaps for setup, slew and hold on the extracted wires, then on clock buffers for the paths that still fail, which keep every wire (`ECO_SCOPE=full` repairs with sizing and buffers and routes the changed nets again); routing, extraction, the ECO and finish run on `ROUTE_THREADS` (default 15), the other stages on `THREADS` (default 8), fill and final views (database, DEF, netlist, SPEF) with `make final-timing` at SS and FF in both modes, GDS |
 | `make ir-estimate` / `make route-markers` / `make synth-units` | Static IR drop of the placed database (an estimate with default activity), the router's markers classed by what they touch with a map, synthesis with the units kept for the cell counts by unit |
 | `make signoff` | Everything above from the committed files, then the whole sign-off run and the project's own scripts on the final views |
 | `signoff run signoff/lopper_lsu.toml --release -j 12 --out build/signoff/release` | The release run on the final database that `make signoff` built: every check, with nothing allowed to stay open, and the run's figures compared with runs/signoff.csv |
