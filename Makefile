@@ -22,6 +22,7 @@ include flow/flow.mk
 -include model/model.mk
 -include scripts/sims.mk
 -include flow/views.mk
+-include flow/eco1.mk
 
 SIGNOFF_CONFIG := signoff/lopper_lsu.toml
 PNR_ENV = KIT_DIR=$(KIT_DIR) OUT=$(BUILD_DIR) NETLIST=$(BUILD_DIR)/synth.v SDC=$(SDC_FILES) \
@@ -39,7 +40,7 @@ define content_stamp
 endef
 
 .PHONY: all floorplan pdn global-place place cts hold global-route route eco finish final-timing ir-estimate route-markers gds check-floorplan clock-report test ci ci-function ci-flow \
-  early signoff signoff-run bench picture FORCE
+  early signoff signoff-1.0 signoff-run bench picture ci-eco1 FORCE
 all: place
 
 $(BUILD_DIR)/stamps/floorplan.sum: $(BUILD_DIR)/synth.v $(SDC_FILES) flow/floorplan.tcl flow/grid.tcl flow/read_kit.tcl FORCE
@@ -144,20 +145,24 @@ $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DI
 
 # Setup and hold of the final database at SS and FF in both modes, one corner a session as the
 # sign-off times them
-final-timing:
+define final_timing
 	pids=""; \
 	for corner in slow fast; do for mode in func shift; do \
 	  sdc=constraints/$(DESIGN_NAME).sdc; [ $$mode = shift ] && sdc=constraints/$(DESIGN_NAME)_shift.sdc; \
-	  KIT_DIR=$(KIT_DIR) DB=$(BUILD_DIR)/final.odb SPEF=$(BUILD_DIR)/final.spef CORNER=$$corner MODE_SDC=$$sdc \
-	    openroad -exit -no_init -threads 2 flow/corner_timing.tcl > $(BUILD_DIR)/reports/final_timing_$${corner}_$$mode.txt 2>&1 & \
+	  KIT_DIR=$(KIT_DIR) DB=$(1)/final.odb SPEF=$(1)/final.spef CORNER=$$corner MODE_SDC=$$sdc \
+	    openroad -exit -no_init -threads 2 flow/corner_timing.tcl > $(1)/reports/final_timing_$${corner}_$$mode.txt 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	for file in $(BUILD_DIR)/reports/final_timing_*.txt; do \
+	for file in $(1)/reports/final_timing_*.txt; do \
 	  grep -q '^worst slack min' $$file || { echo "final-timing: no result in $$file"; status=1; }; \
 	  echo "$$(basename $$file .txt): $$(grep -E '^(worst slack|tns)' $$file | tr '\n' ' ')"; \
 	done; \
 	exit $$status
+endef
+
+final-timing:
+	$(call final_timing,$(BUILD_DIR))
 
 gds: $(BUILD_DIR)/final.gds
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/stamps/gds.sum
@@ -186,17 +191,32 @@ route-markers: $(BUILD_DIR)/routed.odb
 	head -n 12 $(BUILD_DIR)/reports/route_markers.txt
 
 # Clock arrival at the port registers, the macros and every register of the final database
-clock-report: $(BUILD_DIR)/final.odb
-	KIT_DIR=$(KIT_DIR) DB=$(BUILD_DIR)/final.odb SPEF=$(BUILD_DIR)/final.spef SDC=$(SDC_FILES) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  openroad -exit -no_init -threads $(THREADS) scripts/clock_report.tcl > $(BUILD_DIR)/reports/clock_report.txt 2>&1 \
-	  || { tail -n 5 $(BUILD_DIR)/reports/clock_report.txt; exit 1; }
-	sed -n '/^Clock arrival/,$$p' $(BUILD_DIR)/reports/clock_report.txt
+define clock_report
+	KIT_DIR=$(KIT_DIR) DB=$(1)/final.odb SPEF=$(1)/final.spef SDC=$(SDC_FILES) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -exit -no_init -threads $(THREADS) scripts/clock_report.tcl > $(1)/reports/clock_report.txt 2>&1 \
+	  || { tail -n 5 $(1)/reports/clock_report.txt; exit 1; }
+	sed -n '/^Clock arrival/,$$p' $(1)/reports/clock_report.txt
+endef
 
-# The whole level from the committed files to GDS, the sign-off command and the project's own
-# checks. The own checks run beside the sign-off run on three cores, with their output in one log
-# printed at the end. Each part runs even when an earlier one fails, and the target fails if any
-# did. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.odb
+clock-report: $(BUILD_DIR)/final.odb
+	$(call clock_report,$(BUILD_DIR))
+
+# Release 1.1 from the committed files: release 1.0's database, the ECO on it to GDS, the sign-off
+# command on the ECO's configuration and the project's own checks on the ECO's final database. The
+# own checks run beside the sign-off run on three cores, with their output in one log printed at
+# the end. Each part runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+signoff: $(ECO1_DIR)/final.gds $(ECO1_DIR)/final.odb $(ECO1_DIR)/synth.v
+	mkdir -p $(ECO1_DIR)/logs
+	status=0; \
+	$(MAKE) eco1-own-checks > $(ECO1_DIR)/logs/own_checks.log 2>&1 & own_pid=$$!; \
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/eco1 || status=1; \
+	wait $$own_pid || status=1; \
+	cat $(ECO1_DIR)/logs/own_checks.log; \
+	exit $$status
+
+# Release 1.0 alone: its sign-off run and the own checks on its final database
+signoff-1.0: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.odb
 	mkdir -p $(BUILD_DIR)/logs
 	status=0; \
 	{ own=0; \
@@ -231,4 +251,8 @@ ci-function:
 ci-flow: global-place
 	$(MAKE) -j 3 check-floorplan early test
 
-ci: ci-function ci-flow
+# The patched sources of release 1.1: lock, design and bench through the ECO's configuration
+ci-eco1:
+	$(MAKE) eco1-bench
+
+ci: ci-function ci-flow ci-eco1

@@ -260,3 +260,96 @@ SRAM view, so they are estimates.
      - none
      - No change.
      - Run R10: sign-off port skew in both modes at every corner
+
+Copy disable (release 1.1)
+--------------------------
+
+The change of release 1.1 (``CTRL[7:4]``, one disable bit for each predictor copy) got the
+same review, from the requirements and the plan and interface text of the change alone.
+The review worked writes with loads in each cycle from t+1 to t+4, lost lookups, resets
+and the counter definitions through the text, and found no wrong prediction, hang or
+double count. It found ten places where the text was unclear or incomplete.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 31 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A write of 0x17 is performed, and a core reset asserts before ``reg_clk``
+       samples the acknowledge. The port catches the short acknowledge, so the write is
+       not repeated, but ``CTRL`` is 0x07 again, while the text said that every load
+       after ``reg_ack`` uses the new value.
+     - moderate
+     - The interface names the case and says that software writes ``CTRL`` again after
+       a core reset.
+     - ``+test=disable`` (core reset with the bits set: they read 0 after the pause),
+       ``+test=regport`` (a write whose acknowledge a core reset cuts off, without the
+       bits)
+   * - E2
+     - A squash and a slot-1 load are on the port in the same cycle. The plan counted
+       ``LOOKUPS`` "from the lookup", so the dropped load might be counted.
+     - moderate
+     - The interface says that such a load is not counted and gets no prediction, as in
+       release 1.0.
+     - No counter check at the top. Listed in the specification (Known weaknesses).
+   * - E3
+     - A write takes ``CTRL`` from 0x07 to 0x13 while a slot-0 load is in flight.
+       ``parity_check`` is read in t+2 and the copy bit in t+1, so the load can see the
+       old copy bit and the new parity check.
+     - moderate
+     - No RTL change, since release 1.0 reads ``predict_en`` and ``parity_check`` in the
+       same two cycles. The interface now states which cycle reads which field.
+     - Not tested: in traffic the bench changes only the disable bits. Listed in the
+       specification (Known weaknesses).
+   * - E4
+     - Bits not listed read 0, but nothing said they must be written 0, so software of
+       release 1.0 that wrote 1s in bits 7:4 now disables copies.
+     - moderate
+     - Bits not listed are reserved and written 0. The release note of 1.1 names the
+       new bits.
+     - ``+test=disable`` (read-back of values with bits above 7 set)
+   * - E5
+     - No run set bits 7:4, and ``CTRL`` changed only while the core was quiet.
+     - moderate
+     - New run ``+test=disable``.
+     - ``+test=disable``
+   * - E6
+     - "The bits reset to 0" was false for a register-port reset alone, and for a write
+       that a core reset cuts off and the core serves again after the pause.
+     - low
+     - The interface names the reset that clears the bits and the repeated write.
+     - ``+test=disable`` (each reset alone with the bits set, a write in the first cycle
+       after each)
+   * - E7
+     - A write enables copy 0 in the cycle of a lookup that hits. The rows of ``HITS``,
+       ``PARITY_ERRORS``, ``LOOKUPS`` and ``LOOKUPS_LOST`` did not say in which cycle a
+       copy counts as disabled, nor that lookups of a disabled copy count.
+     - low
+     - The rows judge the copy in the lookup cycle, and ``LOOKUPS`` names disabled
+       lookups.
+     - ``+test=disable`` (all four disabled: ``LOOKUPS`` rises by the lookups, the other
+       three counters stay)
+   * - E8
+     - The window in which the order is free had no start in port terms, so a bench
+       could not tell which loads must use the old value.
+     - low
+     - Loads on the port before ``reg_req`` rises use the old value, those after
+       ``reg_ack`` rises the new one.
+     - ``+test=disable`` (each load held to the value at its lookup outside that window)
+   * - E9
+     - "Read cycle" named t+1 in one place and t+2 in another.
+     - low
+     - t+1 is the lookup cycle and t+2 the read cycle throughout.
+     - Wording only.
+   * - E10
+     - With copy 0 disabled, training still reads copy 0 and writes the word built from
+       it into copies 1 to 3.
+     - low
+     - Intended: the bits act on lookups only, and the four copies stay equal. The
+       interface says so.
+     - ``+test=disable`` (training and table read-back with copies disabled)

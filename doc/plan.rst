@@ -833,3 +833,21 @@ The RTL is frozen at commit 7a6d045, the carry-save free count, after the first 
 pass to GDS and a whole sign-off run of that RTL (run R09). From here an RTL change
 needs a reason from a report, a review finding or a failing test, and its commit
 message names it.
+
+Open items for the next layout
+------------------------------
+
+Release 1.1 is an ECO on the layout of release 1.0, so these wait for the next layout
+change, in this order.
+
+1. The issue queue's flops span about nine tenths of the core width in the final
+   placement. Run R10 tried a region of 120 x 70 um for them, but global placement gave
+   the same placement to the last digit and ``write_verilog`` then failed in that
+   session, so the region never took effect and the trial says nothing about whether a
+   region helps. A region that is shown to take effect (a moved flop, a changed
+   wirelength) is the first thing to try.
+2. The free-count registers stand at their north pins, about 160 um from the
+   load-queue logic that drives them, and their paths carry the least setup margin.
+3. The router takes about half of ``make signoff``. Most of its first-iteration markers
+   lie at the pins of dense AND-OR cells, and 1,284 lie along four M5 strap columns
+   whose cause is not known (run R17).

@@ -65,10 +65,12 @@ estimates.
 Known misses and weaknesses
 ---------------------------
 
-* ``make signoff`` has not run from a clean checkout in one go. The final database was built
-  by ``make`` in three clean clones, joined by their content stamps: R11's stages up to
-  hold, R15's global and detailed routing, and R16's ECO to sign-off. The whole chain takes
-  about 6 h 30 min on this machine, the router alone 3 h 37 min on 12 threads.
+* The final database was first built by ``make`` in three clean clones, joined by their
+  content stamps: R11's stages up to hold, R15's global and detailed routing, and R16's ECO
+  to sign-off. Since then ``make signoff`` has run from a clean checkout in one go (run
+  R17, commit a19a084, 5 h 3 min with other work beside it). It gave SIGNOFF PASS, the
+  own scripts passed, and every database equalled R16's byte for byte, the SPEF and GDS
+  apart from their write dates.
 * The margins are thin, with +2.0 ps of setup at SS and +0.4 ps of hold at FF. The hold path
   ends at a macro write-data pin.
 * The free-count registers stand at their north pins, far from the load-queue logic that

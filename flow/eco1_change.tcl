@@ -1,0 +1,408 @@
+# Release 1.1: CTRL[7:4] copy_disable on release 1.0's final database
+# The new flops and gates are joined to existing nets found from the registers that they sit
+# beside, placed next to their loads with every start cell locked, and only the nets that they
+# touch are routed again.
+set corners {slow fast}
+source flow/read_kit.tcl
+read_db $::env(START)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/layer_rc.tcl
+set_propagated_clock [all_clocks]
+set_thread_count $::env(THREADS)
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+set db [ord::get_db]
+set eco_out $::env(OUT)
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco1: no instance $name"
+  }
+  return $inst
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "eco1: [$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "eco1: net [$net getName] has no cell driver"
+}
+
+# Walks back from a pin through buffers to the first cell that is not one
+proc logic_driver {inst pin} {
+  set cell [driver [pin_net $inst $pin]]
+  while {[regexp {^BUFx} [[$cell getMaster] getName]]} {
+    set cell [driver [pin_net $cell A]]
+  }
+  return $cell
+}
+
+proc master {name} {
+  set cell [$::db findMaster $name]
+  if {$cell eq "NULL"} {
+    error "eco1: no master $name"
+  }
+  return $cell
+}
+
+set added {}
+set touched [dict create]
+
+proc touch {net} {
+  if {![$net isSpecial]} {
+    dict set ::touched [$net getName] $net
+  }
+}
+
+proc add_cell {master_name name x y} {
+  set inst [odb::dbInst_create $::block [master $master_name] $name]
+  if {$inst eq "NULL"} {
+    error "eco1: could not create $name"
+  }
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  lappend ::added $inst
+  return $inst
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  if {$net eq "NULL"} {
+    error "eco1: could not create net $name"
+  }
+  return $net
+}
+
+proc join_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco1: [[$inst getMaster] getName] has no pin $pin"
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    touch [$iterm getNet]
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch $net
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc mean_centre {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [centre $inst] cx cy
+    set x [expr {$x + $cx}]
+    set y [expr {$y + $cy}]
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+# Fill and decap leave room for the new cells; finish places them again
+set fill_removed 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+    incr fill_removed
+  }
+}
+puts "eco1: $fill_removed fill and decap cells removed"
+
+# Nets of the register file
+# parity_inject is the CTRL bit whose next state (reset 0, load on a CTRL write) the new bits
+# repeat, so its flop gives the clock leaf, scan_en leaf, CTRL write strobe and reset term.
+set template [find_inst {parity_inject$_SDFFE_PP0P_}]
+set template_gate [logic_driver $template D]
+if {![regexp {^OA211x} [[$template_gate getMaster] getName]]} {
+  error "eco1: parity_inject's next state is not an OA211 ([[$template_gate getMaster] getName])"
+}
+set regfile_clock [pin_net $template CLK]
+set scan_enable [pin_net $template SE]
+set write_ctrl [pin_net $template_gate A2]
+set reset_term [pin_net $template_gate C]
+set flop_master [[$template getMaster] getName]
+regexp {_ASAP7_75t_(\w+)$} $flop_master -> template_flavour
+puts "eco1: template $flop_master, write strobe [$write_ctrl getName], reset term [$reset_term getName]"
+
+proc flop_qn {name} {
+  return [pin_net [find_inst $name] QN]
+}
+
+# Read-back select: address 0, an access that is not a write, a table read or a table wait
+set address_qn {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  lappend address_qn [flop_qn "regs.addr_q\\\[$bit\\\]\$_DFFE_PP_"]
+}
+set table_select_qn [flop_qn {regs.table_data_select_q$_DFFE_PP_}]
+set write_qn [flop_qn {regs.write_q$_DFFE_PP_}]
+set table_wait_qn [flop_qn {regs.table_wait_q$_SDFF_PP0_}]
+set access_qn [flop_qn {regs.access_q$_SDFF_PP0_}]
+
+set address_flops {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  lappend address_flops [find_inst "regs.addr_q\\\[$bit\\\]\$_DFFE_PP_"]
+}
+lassign [mean_centre $address_flops] sx sy
+set select_low [add_cell AND5x1_ASAP7_75t_R eco1_ctrl_select_low $sx $sy]
+set select_high [add_cell AND5x1_ASAP7_75t_R eco1_ctrl_select_high $sx $sy]
+set select_n [add_cell NAND3x1_ASAP7_75t_R eco1_ctrl_select_n $sx $sy]
+set select_low_net [new_net eco1_ctrl_select_low]
+set select_high_net [new_net eco1_ctrl_select_high]
+set select_n_net [new_net eco1_ctrl_select_n]
+foreach pin {A B C D} net [lrange $address_qn 0 3] {
+  join_pin $select_low $pin $net
+}
+join_pin $select_low E $table_select_qn
+join_pin $select_low Y $select_low_net
+foreach pin {A B C D} net [lrange $address_qn 4 7] {
+  join_pin $select_high $pin $net
+}
+join_pin $select_high E $write_qn
+join_pin $select_high Y $select_high_net
+join_pin $select_n A $select_low_net
+join_pin $select_n B $select_high_net
+join_pin $select_n C $table_wait_qn
+join_pin $select_n Y $select_n_net
+
+# Per copy: the CTRL bit, its next state, the read_q gate and the read-back term
+lassign [centre $template] tx ty
+set new_flops {}
+for {set copy 0} {$copy < 4} {incr copy} {
+  set bit [expr {4 + $copy}]
+
+  # Flop and next state, as parity_inject's
+  set flop [add_cell $flop_master "predictor.g_copy\\\[$copy\\\].copy.lookup_disable\$_SDFFE_PP0P_" $tx $ty]
+  lappend new_flops $flop
+  set state_n [new_net eco1_disable${copy}_n]
+  set state [new_net eco1_disable${copy}]
+  set load_n [new_net eco1_disable${copy}_load_n]
+  set next [new_net eco1_disable${copy}_next]
+  set invert [add_cell INVx1_ASAP7_75t_R eco1_disable${copy}_inv $tx $ty]
+  set load [add_cell NAND2x1_ASAP7_75t_R eco1_disable${copy}_load $tx $ty]
+  set hold [add_cell OA211x2_ASAP7_75t_R eco1_disable${copy}_next $tx $ty]
+  join_pin $flop CLK $regfile_clock
+  join_pin $flop SE $scan_enable
+  join_pin $flop D $next
+  join_pin $flop QN $state_n
+  join_pin $invert A $state_n
+  join_pin $invert Y $state
+  join_pin $load A [flop_qn "regs.wdata_q\\\[$bit\\\]\$_DFFE_PP_"]
+  join_pin $load B $write_ctrl
+  join_pin $load Y $load_n
+  join_pin $hold A1 $state
+  join_pin $hold A2 $write_ctrl
+  join_pin $hold B $load_n
+  join_pin $hold C $reset_term
+  join_pin $hold Y $next
+
+  # read_q of the copy's read cycle
+  set read_flop [find_inst "predictor.g_copy\\\[$copy\\\].copy.read_q\$_SDFF_PP0_"]
+  set read_next [pin_net $read_flop D]
+  lassign [centre $read_flop] rx ry
+  set gate [add_cell AND2x2_ASAP7_75t_R eco1_read_enable$copy $rx $ry]
+  set gated [new_net eco1_read_enable$copy]
+  join_pin $gate A $read_next
+  join_pin $gate B $state_n
+  join_pin $gate Y $gated
+  join_pin $read_flop D $gated
+
+  # Read-back into read_data[bit] while an access to CTRL completes
+  set data_flop [find_inst "read_data\\\[$bit\\\]\$_SDFFCE_PP0P_"]
+  set data_next [pin_net $data_flop D]
+  lassign [centre $data_flop] dx dy
+  set term [add_cell NOR3x1_ASAP7_75t_R eco1_read_ctrl$bit $dx $dy]
+  set merge [add_cell OR2x2_ASAP7_75t_R eco1_read_merge$bit $dx $dy]
+  set term_net [new_net eco1_read_ctrl$bit]
+  set merged [new_net eco1_read_merge$bit]
+  join_pin $term A $select_n_net
+  join_pin $term B $access_qn
+  join_pin $term C $state_n
+  join_pin $term Y $term_net
+  join_pin $merge A $data_next
+  join_pin $merge B $term_net
+  join_pin $merge Y $merged
+  join_pin $data_flop D $merged
+}
+puts "eco1: [llength $added] cells added, flops [$flop_master]"
+
+# Supplies of the new cells
+global_connect
+
+# Legalisation moves only the new cells, each with a free site on either side as in the
+# placement stages. Every start cell is locked for it and gets its status back after.
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] >= 0} {
+    dpl::set_padding_inst $inst 1 1
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set statuses [$inst getName] PLACED
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement -max_displacement {40 20}
+dict for {name status} $statuses {
+  [$block findInst $name] setPlacementStatus $status
+}
+check_placement -verbose
+foreach inst $added {
+  set location [$inst getLocation]
+  puts "eco1: [$inst getName] [[$inst getMaster] getName] at [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}] um"
+}
+
+# Scan: each new flop goes between two neighbours of one of the clk chains 0 to 6, after
+# legalisation, where it adds the least wire.
+set chain_file [open $::env(CHAINS)]
+set chains [dict create]
+while {[gets $chain_file line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  # Names hold escaped brackets, so the fields are split as text, not read as a Tcl list
+  lassign [regexp -all -inline {\S+} $line] chain position name inverting
+  dict lappend chains $chain [list $name $inverting]
+}
+close $chain_file
+
+proc insertion_cost {flop chain_flops position} {
+  lassign [centre $flop] fx fy
+  lassign [centre [find_inst [lindex $chain_flops $position 0]]] ax ay
+  lassign [centre [find_inst [lindex $chain_flops [expr {$position + 1}] 0]]] bx by
+  set to_a [expr {abs($fx - $ax) + abs($fy - $ay)}]
+  set to_b [expr {abs($fx - $bx) + abs($fy - $by)}]
+  set a_b [expr {abs($ax - $bx) + abs($ay - $by)}]
+  return [expr {$to_a + $to_b - $a_b}]
+}
+
+proc best_position {flop chain_flops} {
+  set best {}
+  for {set position 0} {$position < [llength $chain_flops] - 1} {incr position} {
+    set cost [insertion_cost $flop $chain_flops $position]
+    if {$best eq "" || $cost < [lindex $best 1]} {
+      set best [list $position $cost]
+    }
+  }
+  return $best
+}
+
+set lengths {}
+for {set chain 0} {$chain < 7} {incr chain} {
+  lappend lengths [llength [dict get $chains $chain]]
+}
+puts "eco1: clk chain lengths before [join $lengths { }]"
+
+# Every way of giving the four flops four different chains, kept when the chains end within one
+# flop of each other, and the one with the least added scan wire taken
+set options [dict create]
+foreach flop $new_flops {
+  for {set chain 0} {$chain < 7} {incr chain} {
+    dict set options [$flop getName] $chain [best_position $flop [dict get $chains $chain]]
+  }
+}
+set best {}
+foreach c0 {0 1 2 3 4 5 6} {
+  foreach c1 {0 1 2 3 4 5 6} {
+    foreach c2 {0 1 2 3 4 5 6} {
+      foreach c3 {0 1 2 3 4 5 6} {
+        set choice [list $c0 $c1 $c2 $c3]
+        if {[llength [lsort -unique $choice]] < 4} {
+          continue
+        }
+        set after $lengths
+        set cost 0
+        foreach flop $new_flops chain $choice {
+          lset after $chain [expr {[lindex $after $chain] + 1}]
+          set cost [expr {$cost + [lindex [dict get $options [$flop getName] $chain] 1]}]
+        }
+        if {[tcl::mathfunc::max {*}$after] - [tcl::mathfunc::min {*}$after] > 1} {
+          continue
+        }
+        if {$best eq "" || $cost < [lindex $best 1]} {
+          set best [list $choice $cost $after]
+        }
+      }
+    }
+  }
+}
+if {$best eq ""} {
+  error "eco1: no way to add four flops to the clk chains within one flop of each other"
+}
+lassign $best choice cost lengths
+puts "eco1: clk chain lengths after [join $lengths { }], [expr {$cost / 1000.0}] um of scan wire added"
+set placed_in {}
+foreach flop $new_flops chain $choice {
+  lappend placed_in [list $flop $chain [lindex [dict get $options [$flop getName] $chain] 0]]
+}
+
+foreach entry $placed_in {
+  lassign $entry flop chain position
+  set chain_flops [dict get $chains $chain]
+  set after [find_inst [lindex $chain_flops [expr {$position + 1}] 0]]
+  # The link may hold the hold stage's buffers, which then sit ahead of the new flop
+  set link [pin_net $after SI]
+  join_pin $flop SI $link
+  join_pin $after SI [pin_net $flop QN]
+  dict set chains $chain [linsert $chain_flops [expr {$position + 1}] [list [$flop getName] yes]]
+  puts "eco1: [$flop getName] on chain $chain between positions $position and [expr {$position + 1}]"
+}
+
+set chain_out [open $eco_out/scan_chains.txt w]
+puts $chain_out "# Written by flow/eco1_change.tcl from the chains of the start database and the new flops."
+puts $chain_out "# Position 0 takes scan_in, the last drives scan_out."
+puts $chain_out "# An inverting flop drives the next stage from QN, so it shifts out the complement of its state."
+puts $chain_out "# chain position instance inverting"
+foreach chain [lsort -integer [dict keys $chains]] {
+  set position 0
+  foreach entry [dict get $chains $chain] {
+    puts $chain_out "$chain $position [lindex $entry 0] [lindex $entry 1]"
+    incr position
+  }
+}
+close $chain_out
+
+# Only the touched nets lose their wires
+puts "eco1: [dict size $touched] nets to route again"
+set touched_file [open $eco_out/reports/eco1_nets.txt w]
+dict for {name net} $touched {
+  puts $touched_file $name
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+close $touched_file
+
+# Guides from a full global route on the route stage's layer adjustments. The global router
+# leaves the routed wires in place.
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.15
+global_route -allow_congestion -congestion_report_file $eco_out/reports/congestion_eco1.rpt
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "eco1: $unrouted nets without wires before detailed routing"
+
+detailed_route -output_drc $eco_out/reports/eco1_route_drc.rpt -save_guide_updates -verbose 1
+write_db $eco_out/routed.odb
