@@ -267,108 +267,191 @@ Hand-off views
 
 ``make views`` builds every view into ``build/lopper_lsu/views/`` from the
 committed files. It builds the final database and the GDS first when they are
-missing or out of date, and ``make views-check`` then compares each timing
-model with the flat timing of the same database.
+missing or out of date, and ``make views-check`` then checks the models, the
+constraints and the LVS netlist against the final database.
 
-=============================  ===========================  ==========================================
-View                           File                         Made by
-=============================  ===========================  ==========================================
-Abstract                       ``lopper_lsu.lef``           ``flow/views.tcl``, SS functional session
-Extracted wires, SS (max RC)   ``lopper_lsu_ss.spef``       ``flow/views.tcl``, SS functional session
-Extracted wires, FF (min RC)   ``lopper_lsu_ff.spef``       ``flow/views.tcl``, FF functional session
-Timing model, functional, SS   ``lopper_lsu_ss.lib``        ``flow/views.tcl``, SS functional session
-Timing model, functional, FF   ``lopper_lsu_ff.lib``        ``flow/views.tcl``, FF functional session
-Timing model, shift, SS        ``lopper_lsu_shift_ss.lib``  ``flow/views.tcl``, SS shift session
-Timing model, shift, FF        ``lopper_lsu_shift_ff.lib``  ``flow/views.tcl``, FF shift session
-Layout                         ``final.gds``                ``flow/gds.sh`` (``make gds``)
-Netlist                        ``final.v``                  ``flow/finish.tcl`` (``make finish``)
-Constraints                    ``lopper_lsu.sdc``,          Copied from ``constraints/``
-                               ``lopper_lsu_shift.sdc``
-=============================  ===========================  ==========================================
+==============================  ================================  ==================================================
+View                            File                              Made by
+==============================  ================================  ==================================================
+Abstract                        ``lopper_lsu.lef``                ``flow/views.tcl``, SS functional session
+Extracted wires, SS (max RC)    ``lopper_lsu_ss.spef``            ``flow/views.tcl``, SS functional session
+Extracted wires, FF (min RC)    ``lopper_lsu_ff.spef``            ``flow/views.tcl``, FF functional session
+Timing models, functional       ``lopper_lsu_ss.lib``,            ``flow/views.tcl`` (one session a corner and
+                                ``lopper_lsu_ff.lib``             mode), then ``scripts/fold_derates.py``
+Timing models, shift            ``lopper_lsu_shift_ss.lib``,      as above
+                                ``lopper_lsu_shift_ff.lib``
+Timing models for min analysis  the same names with ``_early``    ``scripts/fold_derates.py``
+Constraints                     ``lopper_lsu_ss.sdc``,            ``flow/view_sdc.tcl``, one session a corner and
+                                ``lopper_lsu_ff.sdc``,            mode
+                                ``lopper_lsu_shift_ss.sdc``,
+                                ``lopper_lsu_shift_ff.sdc``
+Layout                          ``final.gds``                     ``flow/gds.sh`` (``make gds``)
+Timing netlist                  ``final.v``                       ``flow/finish.tcl`` (``make finish``)
+LVS netlist                     ``final_lvs.v``                   ``flow/views.tcl``, SS functional session
+==============================  ================================  ==================================================
 
 The functional session of each corner extracts the wires of the final
 database as the sign-off timing does, with ``extract_parasitics``, the
 platform's extraction rules and its via resistances, taking the max RC corner
 for SS and the min RC corner for FF. The ASAP7 rules hold a single process
-corner, so the two files carry the same values. On run R16's final database
-both files equal the sign-off run's own extractions of that layout line for
-line, apart from the date in their headers.
+corner, so the two files carry the same values.
 
-Each timing model is written by ``write_timing_model`` in a session of its
-own, one corner and one mode, from the final database, the corner's SPEF and a
-copy of the mode's SDC with propagated clocks. With two corners loaded in one
+Netlists
+~~~~~~~~
+
+``final.v`` is the netlist for timing and simulation. It leaves out the tap,
+decap and fill cells, which have no function. ``final_lvs.v`` is written by
+``write_verilog -include_pwr_gnd`` from the same database and holds every
+instance with its ``VDD`` and ``VSS`` pins, so the chip's LVS can match it to
+the GDS. In run R18 it holds 209,156 instances: the 71,081 placed cells, the
+16 macros, 2,678 tap cells, 67,860 decap cells and 67,521 fill cells.
+``make views-check`` reads the database again and fails unless the LVS netlist
+holds exactly its instances, master by master, every supply pin of every
+instance is on the supply net of its type, the module has both supply ports,
+and every instance of ``final.v`` appears with the same signal connections.
+
+Constraints
+~~~~~~~~~~~
+
+The constraints in ``constraints/`` count the port budgets from the mean clock
+arrival at the block's registers, through a helper of the sign-off command that
+picks the register nearest that mean, and they only read where that command is
+installed. The views therefore hold constraints written by ``write_sdc`` from
+the timing session of ``make final-timing`` on the final database. Each budget
+stands there as a number with ``-reference_pin`` on the register that the
+helper chose, and nothing outside is sourced. The helper judges the mean at the
+session's corner, and in run R18 it chose other registers at FF than at SS, so
+there is one file a corner and mode. The SS and FF files differ only in those
+reference pins. The files keep the block's own drivers and loads
+(``BUFx2_ASAP7_75t_R`` and 10 fF), with which its sign-off was timed, and its
+derates.
+
+``make views-check`` reads each file in a fresh ``sta`` session with only the
+views (``final.v`` and the corner's SPEF) and the kit's Liberty for the corner,
+``fakeram7_256x32`` among them, and fails on any warning after the libraries
+are read, on any command other than SDC commands and object queries, and on a
+worst slack more than 0.1 ps from that of ``make final-timing`` (both print
+to 0.1 ps). In run R18 all eight figures were equal:
+
+===========  ===============  ===============
+Corner/mode  Setup (ps)       Hold (ps)
+===========  ===============  ===============
+SS, func     +2.0             +26.2
+FF, func     +405.5           +0.4
+SS, shift    +826.7           +26.2
+FF, shift    +1052.6          +0.4
+===========  ===============  ===============
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is first written by ``write_timing_model`` in a session of its own,
+one corner and one mode, from the final database, the corner's SPEF and a copy
+of the mode's SDC with propagated clocks. With two corners loaded in one
 session the fast model took the slow delays, so each session loads one corner.
 The SDC copy leaves out ``set_driving_cell`` and ``set_load``, and the chip's
 timing supplies its own drivers and loads. The stand-in ``BUFx2_ASAP7_75t_R``
-on the clock port would add about 90 ps at SS to every arc. With the 10 fF
-port loads in place, ``write_timing_model`` kept them in the model. Each input
-pin's capacitance carried the 10 fF on top of its own, and the clock-to-output
-tables were built on arrivals that already held the output load, so a timer
-reading them at 10 fF counted it twice (about 30 ps at SS in shift mode on run
-R09, derates set aside). Written without the loads, the model of that run read
-within 4.2 ps of the flat timing at 10 fF, and its input capacitances are
-10 fF lower (``disp_src_tag[48]`` 23.5 fF where the earlier SS model gave
-33.5 fF).
+on the clock port would add about 90 ps at SS to every arc, and with the
+10 fF port loads in place ``write_timing_model`` counted them twice in the
+input capacitances and the clock-to-output tables (run R09).
 
-A model holds setup and hold against its clock pin with the clock tree inside, and clock-to-output tables over the load at the pin. A timer adds the
-pin's own capacitance, which is the block's wire to the pin, to the chip's
-load before it reads the table.
+A model holds setup and hold against its clock pin with the clock tree inside,
+and clock-to-output tables over the load at the pin. A timer adds the pin's own
+capacitance, which is the block's wire to the pin, to the chip's load before it
+reads the table. In the shift models ``scan_en`` and ``test_mode`` have no
+arcs, since they are constant in that mode. ``disp_lq_free[6]`` is tied to 0
+at the chosen load-queue depth, so it has no arc in any model.
 
-In the shift models ``scan_en`` and ``test_mode`` have no arcs, since they are
-constant in that mode. The shift models hold 1,293 arcs, the same set that the
-flat timing finds, among them the clock-to-output arcs of ``scan_out[1]`` to
-``scan_out[4]``, whose chains end on load-queue flops behind clock gates.
-``disp_lq_free[6]`` is tied to 0 at the chosen load-queue depth, so it has no
-arc in any model.
+``write_timing_model`` sets the SDC's derates aside (0.95 and 1.05 on cells
+and nets, 0.90 and 1.10 on ``fakeram7_256x32``). A chip that times the block
+by its models does not know them, so the views build folds them into the arcs.
+The flat timing of the final database at the ports (below) is taken with the
+derates, and ``scripts/fold_derates.py`` raises each setup and hold constraint
+that lies below its flat figure to that figure. Each clock-to-output table is
+moved to the flat figure at the load that the flat timing drives. Above that
+load the table is scaled by the ratio of the two, so its slope carries the
+derate too, and below it the table is shifted by the difference. An arc
+already at or above its flat figure is left as written.
+
+A chip's min analysis reads the same clock-to-output table, and a single table
+cannot hold both the late and the early figure. Each model therefore has a
+partner for min analysis (``_early``) with the same setup and hold and with
+clock-to-output tables at the early derated figure: shifted below the flat load
+and held at that figure above it. Above the flat load the table is not scaled,
+because its slope comes from the driver's table at a lumped load, which in run
+R18 rose up to three times faster than the flat timing (``iss_ld_valid[0]`` at
+SS, 0 to 10 fF). The chip should read the early model for min analysis, for
+example ``read_liberty -min lopper_lsu_ff_early.lib`` with
+``read_liberty -max lopper_lsu_ff.lib`` in OpenSTA. A chip that reads only the
+late model is optimistic at the block's outputs in its hold checks by up to
+53.2 ps at SS and 28.1 ps at FF (``flush_valid``, run R18). The clock-tree
+path arcs (``min_clock_tree_path`` and ``max_clock_tree_path``), which a timer
+uses only with ideal clocks, keep their values as written, without derates.
 
 Note that the kit's clock gates carry a ``when`` condition on their CLK to GCLK
 fall arc. With ``scan_en`` held at 1 the timer then launches no path from the
 4,048 flops behind the gates, and the first shift models of run R16 had no arc
-to those four ports. The sessions that write and check the models, and
-``make final-timing``, therefore read copies of the sequential libraries
-without that condition, as the sign-off's timing does. A chip team that times
-the block flat in shift with the kit's own libraries must do the same.
+to ``scan_out[1]`` to ``scan_out[4]``. The sessions that write and check the
+models and the constraints, and ``make final-timing``, therefore read copies of
+the sequential libraries without that condition, as the sign-off's timing does.
+A chip team that times the block flat in shift with the kit's own libraries
+must do the same.
 
 Model against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make views-check`` times the final database flat at each corner and in each
-mode (``scripts/port_timing.tcl``, one session each), from the same SPEF and
-the same SDC copy as the model. For every input it finds the setup and hold
+``scripts/port_timing.tcl`` times the final database flat at each corner and in
+each mode, one session each, from the same SPEF and the same SDC copy as the
+model. For every input and each of its transitions it finds the setup and hold
 against each clock as ``write_timing_model`` defines them, with one search for
-each input. Setup is the data delay from the pin less the capture clock's
-delay plus the register's setup time, and hold is the reverse, each the worst
-over the registers that the input reaches. For every output it finds the delay
-from the clock edge. ``scripts/check_views.py`` compares these with the models, reading each
-clock-to-output table as a timer would, and prints the largest difference of
-each kind for each corner and mode with the worst ports. It fails when a port
-or an arc stands on one side only, when a report section is missing or when a
-line cannot be read.
+each. Setup is the data delay from the pin less the capture clock's delay plus
+the register's setup time, and hold is the reverse, each the worst over the
+registers that the input reaches. For every output it finds the late and the
+early delay from the clock edge of each transition, at the SDC copy's loads
+(none outside the pin) and again with 10 fF on every output. The fold reads
+only the first. ``scripts/check_views.py`` reads every model as a timer would
+and fails when an arc is optimistic by more than 1 ps: a late figure below the
+flat one, or an early clock to output above the early flat one. It also fails
+when a port or an arc stands on one side only, when a report section is
+missing and when a line cannot be read.
 
-The figures below are from run R16's final database, with the sequential
-libraries read as described above. A negative difference means that the model
-is optimistic.
+In run R18 the models as ``write_timing_model`` wrote them failed on every arc
+(below, negative when optimistic, with the late model serving min analysis as
+in the earlier hand-off). The per-transition figures differ a little from
+R16's figures, which took the worse of the two transitions on each side.
 
-===========  =============================  =============================  ===================================
-Corner/mode  Setup, model - flat            Hold, model - flat             Clock to output, model - flat
-===========  =============================  =============================  ===================================
-SS, func     -27.1 ps (``wake_tag[3]``)     -28.0 ps (``st_addr[73]``)     -30.7 ps (``flush_valid``)
-FF, func     -15.6 ps (``st_addr[73]``)     -15.5 ps (``st_addr[73]``)     -16.7 ps (``scan_out[6]``)
-SS, shift    -57.5 ps (``rst_n``)           -28.9 ps (``rst_n``)           -30.7 ps (``flush_valid``)
-FF, shift    -33.8 ps (``rst_n``)           -17.6 ps (``rst_n``)           -16.7 ps (``scan_out[6]``)
-===========  =============================  =============================  ===================================
+===========  ==========================  ==========================  ===========================  ===========================
+Corner/mode  Setup, model - flat         Hold, model - flat          Clock to output, late        Clock to output, early
+===========  ==========================  ==========================  ===========================  ===========================
+SS, func     -27.5 ps (``st_addr[73]``)  -28.0 ps (``st_addr[73]``)  -30.7 ps (``flush_valid``)   -53.2 ps (``flush_valid``)
+FF, func     -15.6 ps (``st_addr[73]``)  -15.9 ps (``st_addr[73]``)  -16.7 ps (``scan_out[6]``)   -28.1 ps (``flush_valid``)
+SS, shift    -57.5 ps (``rst_n``)        -29.2 ps (``rst_n``)        -30.7 ps (``flush_valid``)   -53.2 ps (``flush_valid``)
+FF, shift    -33.8 ps (``rst_n``)        -17.6 ps (``rst_n``)        -16.7 ps (``scan_out[6]``)   -28.1 ps (``flush_valid``)
+===========  ==========================  ==========================  ===========================  ===========================
 
-On run R09's database the differences were the SDC's 5% derates, which
-``write_timing_model`` sets aside. With the derates set to 1.0 in the flat
-timing, the functional model at SS matched it to 0.0 ps on all 1,291 arcs.
-That trial was not repeated on R16. The chip's timing should therefore derate the models' clock-to-output
-arcs and keep about 5% of the block's path delay as margin on their setup and
-hold. The largest figure, ``rst_n`` in shift, comes from its long path through
-the reset bypass to the registers' synchronous resets.
+With the derates set aside in the flat timing as well (``make views-trial``),
+the same models matched it to 0.0 ps on all 2,580 functional and 2,586 shift
+arcs of setup, hold and late clock to output at both corners, so the derates
+were the whole difference there, as on run R09. The early clock to output was
+still optimistic without derates, by up to 25.2 ps at SS and 13.8 ps at FF,
+because ``write_timing_model`` writes the latest path into the one table.
+
+After the fold no arc is optimistic. The most pessimistic arcs in run R18 are:
+
+===========  =====  =====  ===============  ===============  =========================  =========================
+Corner/mode  Setup  Hold   Clock to output  Early, at pin    Late, 10 fF                Early, 10 fF
+===========  =====  =====  ===============  ===============  =========================  =========================
+SS           +0.0   +0.0   +0.1             +2.4             +23.6 (``iss_ld_valid[0]``)  +32.5 (``scan_out[1]``)
+FF           +0.0   +0.0   +0.1             +1.0             +11.2 (``iss_ld_valid[0]``)  +13.7 (``scan_out[1]``)
+===========  =====  =====  ===============  ===============  =========================  =========================
+
+The figures are in ps and equal in both modes. Setup and hold meet the flat
+figure exactly, since the fold and the check read the same flat report. The
+10 fF figures are not read by the fold, and they show the table's lumped-load
+slope: it makes the late model pessimistic at larger loads and is why the
+early tables are held flat above the pin's load. Nothing was timed flat at
+other loads than 0 and 10 fF.
 
 There is no TT model. The macros have an abstract only, so their cells are
 empty in the GDS and the chip must merge the memory release's layout for
-``fakeram7_256x32``. The netlist leaves out fill, decap and tap cells. Both
-SDC files source the SDC helpers of the sign-off command
-(``/opt/signoff/sdc.tcl``, for ``at_mean_arrival``), so they read only where
-that command is installed.
+``fakeram7_256x32``.

@@ -167,6 +167,13 @@ if {$corner eq "slow" && $mode eq "func"} {
   puts -nonewline $handle [join [lreplace $lines $layer+1 $layer+1 {*}$rects] \n]
   close $handle
   puts "views: $lef, [llength $reserved] M7 tracks left to the core, [llength $rects] M7 strips"
+
+  # LVS netlist
+  # Every instance of the database with its supply pins, taps, decaps and fill among them, for
+  # the chip's LVS against the GDS. The timing netlist leaves the physical cells out.
+  set lvs $views/final_lvs.v
+  write_verilog -include_pwr_gnd $lvs
+  puts "views: $lvs, [llength [$block getInsts]] instances"
 }
 
 # Parasitics
@@ -231,6 +238,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Timing model
-set model $views/$design${prefix}_$suffix.lib
+# write_timing_model sets the SDC's derates aside, so this model is kept out of the views. The
+# views build folds the derates into it from the flat timing at the ports (scripts/fold_derates.py).
+set models $::env(OUT)/timing_models
+file mkdir $models
+set model $models/$design${prefix}_$suffix.lib
 write_timing_model -library_name $design${prefix}_$suffix -cell_name $design $model
 puts "views: $model"
