@@ -1,12 +1,41 @@
-Lopper-LSU release 1.0
-======================
+Lopper-LSU releases
+===================
+
+Release 1.1
+-----------
+
+Release 1.1 adds one register field to release 1.0 as an ECO on its routed layout.
+``CTRL[7:4]`` (``copy_disable``) turns each predictor copy off for lookups, one bit a
+copy, and resets to 0, so that after a core reset the block behaves as release 1.0. The
+interface specification (Registers, Copy disable) gives the rules. Software that wrote
+ones into the reserved bits of ``CTRL`` under release 1.0 now disables copies, so
+reserved bits must be written as 0.
+
+The change is ``eco/copy_disable.patch`` on the sources of release 1.0 (RTL, reference
+model, case files, bench and specification), which ``make`` applies to a copy under
+``build/eco1/src``, and ``flow/eco1_change.tcl`` on release 1.0's final database. The
+RTL, bench and flow scripts of release 1.0 are unchanged, and ``make`` still rebuilds
+its databases. The ECO adds four scan flops and 27 gates, routes the 63 nets that they
+touch and keeps every other cell and wire. ``signoff/lopper_lsu_eco1.toml`` signs it off
+with the same locked limits, a ``[frozen]`` table on release 1.0's final database, and
+goals on the cells added, removed and moved and the nets rerouted.
+
+The hand-off views of release 1.1 are built by ``make views views-check
+VIEWS_BUILD=build/eco1``. They carry the corrections found in release 1.0's views: the
+block's derates are folded into the Liberty models, with an early model for min
+analysis; each corner and mode has a stand-alone SDC; and an LVS netlist with every
+physical cell and the supply pins stands beside the timing netlist (Lopper-LSU
+integration notes, Hand-off views).
+
+Release 1.0
+-----------
 
 Release 1.0 is the frozen ``lopper_lsu`` block (RTL of commit 7a6d045) closed on ASAP7 at
 800 MHz, SS, 0.63 V, 100 C, with its 16 ``fakeram7_256x32`` macros. Its layout is the final
 database of run R16, and the release commit is tagged v1.0.
 
 Contents
---------
+~~~~~~~~
 
 =====================================  ========================================================
 Item                                   Where
@@ -29,7 +58,7 @@ SPEF at SS and FF, and the SDC of each mode) are built by ``make views`` into
 ``build/lopper_lsu/views/`` and are not committed.
 
 Acceptance
-----------
+~~~~~~~~~~
 
 ========================================================  ==========================================
 Criterion (specification)                                  Shown by
@@ -45,7 +74,7 @@ Predictions match the reference model entry for entry      ``+test=predict`` on 
 ========================================================  ==========================================
 
 Sign-off
---------
+~~~~~~~~
 
 ``make signoff`` ran the ECO, finish, GDS, the whole sign-off run and the project's own scripts
 on R15's routed database (run R16). The sign-off command gave SIGNOFF PASS with 28 checks
@@ -63,7 +92,7 @@ Slack, power and IR drop rest on the typical-only timing view of the macro, so t
 estimates.
 
 Known misses and weaknesses
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The final database was first built by ``make`` in three clean clones, joined by their
   content stamps: R11's stages up to hold, R15's global and detailed routing, and R16's ECO
@@ -76,8 +105,10 @@ Known misses and weaknesses
 * The free-count registers stand at their north pins, far from the load-queue logic that
   drives them, and their paths have the least setup margin in the block.
 * The timing models read 15.5 to 57.5 ps optimistic against flat timing on R16's final
-  database. On R09's layout the same difference was the 5% derate that ``write_timing_model``
-  leaves out (Lopper-LSU integration notes, section Model against flat timing).
+  database, because ``write_timing_model`` leaves out the block's derates. The SDC copies in
+  the views sourced a helper of the sign-off command, and the netlist left out the physical
+  cells that the chip's LVS needs. The views of the current sources correct all three, on
+  release 1.0's database as on release 1.1's (Lopper-LSU integration notes, Hand-off views).
 * The kit's clock gates carry a ``when`` condition on their CLK to GCLK fall arc that hides
   the flops behind the gates from a timer in shift. The project's timing sessions read the
   sequential libraries without it, and a chip team that times the block flat in shift must do
@@ -86,15 +117,17 @@ Known misses and weaknesses
 * The bench, RTL and model weaknesses are listed in the specification (section Verification).
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 From a clean checkout, with the tools that the README lists:
 
 .. code-block:: sh
 
+   git checkout v1.0
    make ci
    make signoff
    make views views-check
 
-``make signoff`` builds every stage from the committed files and ends with the sign-off run
-and the project's own scripts.
+At tag v1.0, ``make signoff`` builds every stage from the committed files and ends with the
+sign-off run and the project's own scripts. In later commits the same run of release 1.0 is
+``make signoff-1.0``, and ``make signoff`` goes on to release 1.1.

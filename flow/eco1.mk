@@ -8,7 +8,8 @@ ECO1_ENV = KIT_DIR=$(KIT_DIR) OUT=$(ECO1_DIR) SDC=$(SDC_FILES) PLATFORM_DIR=$(PL
   DRT_PASSES= ECO_SCOPE=swap
 eco1_timer = /usr/bin/time -a -o $(ECO1_DIR)/logs/stage_times.txt -f "$(1) $(THREADS) threads %e s %M kB"
 
-.PHONY: eco1-src eco1-synth eco1-change eco1 eco1-final-timing eco1-gds eco1-bench eco1-clock-report eco1-own-checks
+.PHONY: eco1-src eco1-synth eco1-change eco1 eco1-final-timing eco1-gds eco1-bench eco1-clock-report eco1-own-checks \
+  eco1-picture
 
 define eco1_stamp
 	@mkdir -p $(ECO1_DIR)/stamps
@@ -106,3 +107,7 @@ eco1-own-checks: $(ECO1_DIR)/final.odb
 	$(MAKE) scan-sim NETLIST=$(ECO1_DIR)/final.v CHAINS=$(ECO1_DIR)/scan_chains.txt || status=1; \
 	$(MAKE) reset-sim NETLIST=$(ECO1_DIR)/final.v || status=1; \
 	exit $$status
+
+# Layout picture of release 1.1 for the README, the cells of the change marked
+eco1-picture: $(ECO1_DIR)/final.odb
+	$(PYTHON_EXE) scripts/layout_png.py $(ECO1_DIR)/final.odb runs/layout.png --mark 'eco1_|lookup_disable'

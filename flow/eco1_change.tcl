@@ -78,7 +78,9 @@ proc add_cell {master_name name x y} {
   return $inst
 }
 
+# A net may not share its name with a cell in the written netlist
 proc new_net {name} {
+  regsub {^eco1_} $name eco1_net_ name
   set net [odb::dbNet_create $::block $name]
   if {$net eq "NULL"} {
     error "eco1: could not create net $name"
@@ -125,6 +127,12 @@ foreach inst [$block getInsts] {
 }
 puts "eco1: $fill_removed fill and decap cells removed"
 
+# The global router starts from the routed wires, on the route stage's layer adjustments
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.15
+global_route -start_incremental -allow_congestion
+
 # Nets of the register file
 # parity_inject is the CTRL bit whose next state (reset 0, load on a CTRL write) the new bits
 # repeat, so its flop gives the clock leaf, scan_en leaf, CTRL write strobe and reset term.
@@ -137,8 +145,10 @@ set regfile_clock [pin_net $template CLK]
 set scan_enable [pin_net $template SE]
 set write_ctrl [pin_net $template_gate A2]
 set reset_term [pin_net $template_gate C]
-set flop_master [[$template getMaster] getName]
-regexp {_ASAP7_75t_(\w+)$} $flop_master -> template_flavour
+# Each new flop drives its copy's read_q gate up to 100 um away, the read-back and a scan link,
+# and at the template's drive (SDFHx1) that net's slew was 570 ps at SS against the limit of
+# 320 ps, so the new flops take the largest drive of the template's scan flop.
+regsub {^SDFHx\d} [[$template getMaster] getName] SDFHx4 flop_master
 puts "eco1: template $flop_master, write strobe [$write_ctrl getName], reset term [$reset_term getName]"
 
 proc flop_qn {name} {
@@ -240,7 +250,7 @@ for {set copy 0} {$copy < 4} {incr copy} {
   join_pin $merge Y $merged
   join_pin $data_flop D $merged
 }
-puts "eco1: [llength $added] cells added, flops [$flop_master]"
+puts "eco1: [llength $added] cells added, flops $flop_master"
 
 # Supplies of the new cells
 global_connect
@@ -390,12 +400,10 @@ dict for {name net} $touched {
 }
 close $touched_file
 
-# Guides from a full global route on the route stage's layer adjustments. The global router
-# leaves the routed wires in place.
-set_global_routing_layer_adjustment M2 0.55
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M7 0.15
-global_route -allow_congestion -congestion_report_file $eco_out/reports/congestion_eco1.rpt
+# Guides for the touched nets from the incremental global route, which takes every other net's
+# route from its wires. A full global route here gave every net new guides, and the router
+# then reopened untouched clock nets across the die (762 markers after its first iteration).
+global_route -end_incremental -congestion_report_file $eco_out/reports/congestion_eco1.rpt
 set unrouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -404,5 +412,28 @@ foreach net [$block getNets] {
 }
 puts "eco1: $unrouted nets without wires before detailed routing"
 
-detailed_route -output_drc $eco_out/reports/eco1_route_drc.rpt -save_guide_updates -verbose 1
+# The clock tree's non-default rules come off every untouched net for the router and go back
+# after it. With them in place the router read the pin vias of 231 untouched clock nets next to
+# the rails as spacing errors (513 of its 762 markers after the first iteration) and reopened
+# those nets across the die. R13's ECO, which did not converge, was held by M1 and M2 spacing
+# markers of the same count.
+set held_rules [dict create]
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && ![dict exists $touched [$net getName]]} {
+    dict set held_rules [$net getName] $rule
+    $net setNonDefaultRule NULL
+  }
+}
+puts "eco1: non-default rules held off [dict size $held_rules] untouched nets for routing"
+
+# DRT_PASSES bounds the router for trials
+set bound {}
+if {[info exists ::env(DRT_PASSES)] && $::env(DRT_PASSES) ne ""} {
+  set bound [list -droute_end_iter $::env(DRT_PASSES)]
+}
+detailed_route -output_drc $eco_out/reports/eco1_route_drc.rpt -save_guide_updates -verbose 1 {*}$bound
+dict for {name rule} $held_rules {
+  [$block findNet $name] setNonDefaultRule $rule
+}
 write_db $eco_out/routed.odb

@@ -3,6 +3,7 @@
 import argparse
 import os
 import pathlib
+import re
 import subprocess
 import sys
 import tempfile
@@ -21,6 +22,9 @@ UNITS = [
 ]
 OTHER = 0x909090
 MACRO = 0x404040
+# Cells named by --mark, drawn 2 um larger so that a single cell shows at this scale
+MARK = 0xe000e0
+MARK_GROW_UM = 1.0
 
 
 def main():
@@ -28,7 +32,9 @@ def main():
     parser.add_argument("odb")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--mark", help="regular expression of instance names to mark")
     args = parser.parse_args()
+    mark = re.compile(args.mark) if args.mark else None
 
     with tempfile.TemporaryDirectory() as folder:
         dump = pathlib.Path(folder) / "boxes.txt"
@@ -46,6 +52,8 @@ def main():
     layers = {}
     for number, (_, colour) in enumerate(UNITS + [("other", OTHER), ("macro", MACRO), ("die", 0)]):
         layers[colour if number < len(UNITS) + 2 else "die"] = layout.layer(number + 1, 0)
+    layers[MARK] = layout.layer(len(UNITS) + 4, 0)
+    marked = 0
 
     counted = 0
     for line in lines:
@@ -61,12 +69,18 @@ def main():
         box = db.DBox(*map(float, fields[2:6]))
         if kind == "macro":
             colour = MACRO
+        elif mark and mark.search(name):
+            colour = MARK
+            box = box.enlarged(MARK_GROW_UM, MARK_GROW_UM)
+            marked += 1
         else:
             colour = next((c for prefix, c in UNITS if name.startswith(prefix)), OTHER)
         top.shapes(layers[colour]).insert(box)
         counted += 1
     if counted == 0:
         sys.exit(f"layout_png: no instances in {args.odb}")
+    if mark and marked == 0:
+        sys.exit(f"layout_png: no instance matches {args.mark}")
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -89,7 +103,7 @@ def main():
     box = top.dbbox()
     height = int(args.width * box.height() / box.width())
     view.save_image(args.png, args.width, height)
-    print(f"layout_png: {args.png}, {counted} instances, {args.width} x {height} pixels")
+    print(f"layout_png: {args.png}, {counted} instances ({marked} marked), {args.width} x {height} pixels")
 
 
 if __name__ == "__main__":

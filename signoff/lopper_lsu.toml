@@ -86,3 +86,6 @@ reason = "flops are swapped to SDFH and stitched into eight chains after placeme
 patch = "tests/faults/withdrawn_macro.patch"
 command = "make synth"
 says = "unknown module 'fakeram_256x128'"
+# In a build folder over the size that the fault's copy takes whole, synthesis needs the kit
+# view's Liberty files
+needs = ["build/kit/lib/*.lib"]

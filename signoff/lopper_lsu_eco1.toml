@@ -86,6 +86,9 @@ reason = "flops are swapped to SDFH and stitched into eight chains after placeme
 patch = "tests/faults/withdrawn_macro.patch"
 command = "make synth"
 says = "unknown module 'fakeram_256x128'"
+# With release 1.0's and the ECO's databases the build folder passes the size that the
+# fault's copy takes whole, and synthesis needs the kit view's Liberty files
+needs = ["build/kit/lib/*.lib"]
 
 # Release 1.1 is an ECO on release 1.0's final database: no start cell moves or goes
 [frozen]
@@ -107,7 +110,7 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The nets that the change joins or creates (flow/eco1_change.tcl lists them)
+# The 63 nets that the change joins or creates (the plan derives them)
 [[goal]]
 figure = "nets_rerouted"
-max = 80
+max = 63
