@@ -24,7 +24,7 @@ R14   2c398dc   sign-off run     -8.2        -16.8       -5.2        0          
 R15   2c398dc   sign-off run     -11.7       -11.7       -3.3        0          0        15,808       r15_grt_margins.rst
 R16   ed1e280   sign-off run     +2.0        0.0         +0.4        0          0        15,808       r16_clock_swap_eco.rst
 R17   a19a084   sign-off run     +2.0        0.0         +0.4        0          0        15,808       r17_clean_checkout.rst
-R18   this      sign-off run     +2.0        0.0         +0.4        0          0        15,812       r18_copy_disable_eco.rst
+R18   755462f   sign-off run     +2.0        0.0         +0.4        0          0        15,812       r18_copy_disable_eco.rst
 ====  ========  ===============  ==========  ==========  ==========  =========  =======  ===========  =============================
 
 R01 used a stand-in netlist, R02 the RTL at LQ_DEPTH 48 (timed at global placement,
