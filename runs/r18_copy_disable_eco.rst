@@ -107,7 +107,14 @@ routing, LVS and DRC. Two failed:
   rule the stage held off for the router. The router wrote their wires again with every
   shape in place, but as taper segments, so they no longer carry the rule. The other 11 are
   signal nets beside the new cells, which the router moved to clear its markers. This stands
-  in signoff/pending. The next step is to keep the rule on those wires.
+  in signoff/pending. A trial after the sign-off run kept the rules on the nets and set
+  their spacing to the layers' default for the router instead. It converged the same way
+  (208, 27, 18, 0 markers), but the router still wrote all 231 rule nets again (201 of them
+  with taper segments) and moved 15 neighbours. Release 1.0's own final DEF already holds
+  2,367 taper lines, against 715 after the trial and 6,943 after R18's ECO, so the router
+  rewrites these nets in any session, whatever their rule. Keeping them needs another way,
+  for example routing the 63 nets in a scratch session in which every other net is held as
+  special wiring, and splicing their wires into the database.
 * faults: the fault's clean run could not synthesise, because the project, with both
   releases' databases, is over 3 GB, and the copy left out the kit view's Liberty files. The
   fault now names them (``needs``) in both configurations, and ``signoff run --only faults``
@@ -119,6 +126,11 @@ The own checks passed on the ECO's final database: floorplan, scan and SLVT 18 o
 gated and free means lie 9.2 ps apart. The slack items equal release 1.0's: setup +2.0 ps at
 SS (``disp_lq_free[3]``) and hold +0.4 ps at FF at a write-data pin of predictor copy 3,
 bank 0.
+
+``make views views-check VIEWS_BUILD=build/eco1`` then built release 1.1's views from the same
+database and passed: no model arc optimistic (at most +2.4 ps pessimistic at the pin load),
+all eight worst slacks of the stand-alone SDC equal to final-timing, and 209,196 instances in
+the LVS netlist as in the database (runs/reports/r18_eco1_views_check.txt).
 
 Not run on R18: a whole sign-off run after the fault fix, ``make signoff`` from a clean
 checkout, the release run, and ``signoff-1.0`` on the rebuilt database.

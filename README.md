@@ -100,14 +100,19 @@ Open (details in the run records):
   `nets_rerouted` read 304 against the 63 nets that the change touches: 230 are clock nets
   whose non-default rule the ECO held off for the router, and whose wires, with every shape
   kept, are now written as taper segments, outside the rule, and 11 are neighbours that the
-  router moved. The faults check failed because the fault's copy of the project left out the
+  router moved. A trial that kept the rules on those nets had the router write them all
+  again too, so the next step is to route the 63 nets in a session that holds every other
+  net as special wiring. The faults check failed because the fault's copy of the project left out the
   kit's Liberty files in a build folder over 3 GB; with `needs` set, it passed on its own,
   but not yet in a whole run.
 * `make signoff` for release 1.1 has not run from a clean checkout in one call. On this
   machine release 1.0 took 1 h 57 min, the ECO about 20 min and the sign-off run with the
   own checks about 18 min, each with other work beside it, which suggests that one call fits
   in six hours.
-* The release run of 1.1 and the views of 1.1 with their check have not run.
+* The release run of 1.1 has not run. The views of 1.1 were built and checked on R18's ECO
+  database (`make views views-check VIEWS_BUILD=build/eco1`: no model arc optimistic, the
+  eight stand-alone slacks equal to final-timing, the LVS netlist's 209,196 instances equal
+  to the database's; runs/reports/r18_eco1_views_check.txt).
 * The router takes about half of release 1.0's build. Its first iteration leaves 24,607
   markers, most of them M2 end-of-line keep-outs inside the complex AND-OR and OR-AND cells,
   and M4 markers along four of the 41 power strap columns (R17 record).
