@@ -117,8 +117,9 @@ routing, LVS and DRC. Two failed:
   special wiring, and splicing their wires into the database.
 * faults: the fault's clean run could not synthesise, because the project, with both
   releases' databases, is over 3 GB, and the copy left out the kit view's Liberty files. The
-  fault now names them (``needs``) in both configurations, and ``signoff run --only faults``
-  then passed on its own.
+  fault now names them (``needs``) in both configurations. ``make signoff`` then ran again
+  (16 min 43 s, without ``--record``) and gave SIGNOFF OPEN: 30 checks passed, faults and
+  record among them, and only the pending goal stayed open. The own checks passed again.
 
 The own checks passed on the ECO's final database: floorplan, scan and SLVT 18 of 18 (SLVT
 22.3% of 71,112 cells), scan shift 8 of 8 chains with the new chain lengths, four-state reset
@@ -132,5 +133,5 @@ database and passed: no model arc optimistic (at most +2.4 ps pessimistic at the
 all eight worst slacks of the stand-alone SDC equal to final-timing, and 209,196 instances in
 the LVS netlist as in the database (runs/reports/r18_eco1_views_check.txt).
 
-Not run on R18: a whole sign-off run after the fault fix, ``make signoff`` from a clean
-checkout, the release run, and ``signoff-1.0`` on the rebuilt database.
+Not run on R18: ``make signoff`` from a clean checkout, the release run, and ``signoff-1.0``
+on the rebuilt database.

@@ -27,8 +27,10 @@ eco1-gds`, and `make signoff SIGNOFF_FLAGS=--record`, which runs the sign-off co
 signoff/lopper_lsu_eco1.toml and the project's own checks on the ECO's final database. The
 sign-off run gave **SIGNOFF FAIL**: 28 checks passed, and two failed. The goals check failed
 on `nets_rerouted` (304 against 63), which stands in signoff/pending, and the faults check
-failed because its copy of the project left out the kit's Liberty files; with the fault's
-`needs` set it passed on its own. So release 1.1 is not signed off. The project's own
+failed because its copy of the project left out the kit's Liberty files. With the fault's
+`needs` set, `make signoff` ran again (16 min 43 s) and gave **SIGNOFF OPEN**: 30 checks
+passed, faults and record among them, and only the pending goal is open. So release 1.1 is
+not signed off. The project's own
 checks passed on the same database. Slack, power and IR drop rest on the typical-only SRAM
 view, so they are estimates.
 
@@ -96,15 +98,15 @@ Closed:
 
 Open (details in the run records):
 
-* Release 1.1 is not signed off, and not tagged. Its sign-off run failed on two checks.
+* Release 1.1 is not signed off, and not tagged. Its first sign-off run failed on two checks.
   `nets_rerouted` read 304 against the 63 nets that the change touches: 230 are clock nets
   whose non-default rule the ECO held off for the router, and whose wires, with every shape
   kept, are now written as taper segments, outside the rule, and 11 are neighbours that the
   router moved. A trial that kept the rules on those nets had the router write them all
   again too, so the next step is to route the 63 nets in a session that holds every other
-  net as special wiring. The faults check failed because the fault's copy of the project left out the
-  kit's Liberty files in a build folder over 3 GB; with `needs` set, it passed on its own,
-  but not yet in a whole run.
+  net as special wiring. The faults check failed because the fault's copy of the project
+  left out the kit's Liberty files in a build folder over 3 GB. With `needs` set, a second
+  whole run gave SIGNOFF OPEN, with only that goal open.
 * `make signoff` for release 1.1 has not run from a clean checkout in one call. On this
   machine release 1.0 took 1 h 57 min, the ECO about 20 min and the sign-off run with the
   own checks about 18 min, each with other work beside it, which suggests that one call fits
