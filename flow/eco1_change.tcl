@@ -427,6 +427,48 @@ foreach net [$block getNets] {
 }
 puts "eco1: non-default rules held off [dict size $held_rules] untouched nets for routing"
 
+# Every untouched net is held as fixed wiring for the router and gets its own wire back after it.
+# The router takes a net as fixed when the first path of its wire is FIXED, and then neither rips
+# it up nor moves it. In R18 it moved 11 untouched neighbours of the new cells and wrote the 230
+# clock nets whose rules were held off back as taper segments, so that 304 nets read as routed
+# again against the 63 that the change touches. The held wire is an exact copy of the start
+# wire, and it goes back unchanged after routing.
+proc first_point {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer NULL
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_PATH && $layer eq "NULL"} {
+      set layer [$decoder getLayer]
+    } elseif {$op == $odb::dbWireDecoder_POINT && $layer ne "NULL"} {
+      return [list $layer {*}[$decoder getPoint]]
+    }
+  }
+  error "eco1: wire of net [[$wire getNet] getName] has no path with a point"
+}
+set held_wires [dict create]
+set held_sizes [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set copy [odb::dbWire_create $block]
+  $copy append $wire
+  lassign [first_point $wire] layer x y
+  odb::dbWire_destroy $wire
+  set held [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $held
+  $encoder newPath $layer FIXED
+  $encoder addPoint $x $y
+  $encoder end
+  $held append $copy
+  dict set held_wires [$net getName] $copy
+  dict set held_sizes [$net getName] [$held length]
+}
+puts "eco1: [dict size $held_wires] untouched nets held as fixed wiring for routing"
+
 # DRT_PASSES bounds the router for trials
 set bound {}
 if {[info exists ::env(DRT_PASSES)] && $::env(DRT_PASSES) ne ""} {
@@ -436,4 +478,62 @@ detailed_route -output_drc $eco_out/reports/eco1_route_drc.rpt -save_guide_updat
 dict for {name rule} $held_rules {
   [$block findNet $name] setNonDefaultRule $rule
 }
+# The shapes of a wire as a sorted list: segments by layer and end points, vias by name and
+# place, and the count of patch rectangles (their offsets are not read from Tcl).
+proc wire_shapes {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set shapes {}
+  set rects 0
+  set layer ""
+  set last {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+        || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+      set layer [[$decoder getLayer] getName]
+      set last {}
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      if {[llength $last] && $last ne $point} {
+        lappend shapes [list $layer {*}[lsort -integer -index 0 [lsort -integer -index 1 [list $last $point]]]]
+      }
+      set last $point
+    } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+      set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      lappend shapes [list [$via getName] {*}$last]
+      set bottom [[$via getBottomLayer] getName]
+      set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      incr rects
+    }
+  }
+  return [list $rects [lsort -unique $shapes]]
+}
+
+# An untouched net whose wire the router wrote with other shapes was moved, and its start wire
+# could then short the new routes: the stage stops and keeps the database for a look. A net
+# written again with the same shapes (the clock nets with their rules held off) only changes
+# its encoding.
+set rewritten 0
+set moved {}
+dict for {name copy} $held_wires {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} {
+    lappend moved $name
+  } elseif {[wire_shapes $wire] ne [wire_shapes $copy]} {
+    lappend moved $name
+  } elseif {[$wire length] != [dict get $held_sizes $name]} {
+    incr rewritten
+  }
+}
+puts "eco1: the router wrote $rewritten held nets again (other opcode count) with the same shapes"
+if {[llength $moved]} {
+  puts "eco1: the router moved [llength $moved] held nets: [lrange $moved 0 19]"
+  write_db $eco_out/routed_moved.odb
+  exit 1
+}
+dict for {name copy} $held_wires {
+  $copy attach [$block findNet $name]
+}
+puts "eco1: [dict size $held_wires] untouched nets have their start wires back"
 write_db $eco_out/routed.odb
