@@ -272,6 +272,201 @@ detailed_placement -max_displacement {40 20}
 dict for {name status} $statuses {
   [$block findInst $name] setPlacementStatus $status
 }
+
+# The start wires stay where they are, so a new cell may not sit where a pin of it would touch
+# one. The scan flop's SE pin is a bar on M2, and in R18's routing check the flops' pins shorted
+# or stood too close to untouched M2 wires that run across their sites. Shapes of the untouched
+# start wires on M1, V1 and M2 near the new cells are binned by micron; a new cell with a pin or
+# obstruction within the bloat of one gets a blockage over its place and is legalised again.
+# The bloat is the kit's spacing across a layer's direction (17 nm, under its 18 nm) and its
+# end-of-line keep-out and end-to-end spacing along it (M1 35 nm, M2 40 nm).
+set dbu [$block getDbUnitsPerMicron]
+set layer_bloat [dict create M1 {17 35} V1 {17 17} M2 {40 17}]
+proc rect_bins {rect} {
+  lassign $rect xl yl xh yh
+  set bins {}
+  for {set i [expr {$xl / $::dbu}]} {$i <= $xh / $::dbu} {incr i} {
+    for {set j [expr {$yl / $::dbu}]} {$j <= $yh / $::dbu} {incr j} {
+      lappend bins $i,$j
+    }
+  }
+  return $bins
+}
+proc via_rects {via x y} {
+  set rects {}
+  foreach box [$via getBoxes] {
+    set layer [[$box getTechLayer] getName]
+    if {[dict exists $::layer_bloat $layer]} {
+      lappend rects [list $layer [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+        [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+    }
+  }
+  return $rects
+}
+# Segments with the layer's or the rule's width and a half-width extension; vias with their
+# boxes. Patch rectangles are not read (their offsets are not available from Tcl).
+proc wire_rects {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set rects {}
+  set layer NULL
+  set last {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+        || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+      set layer [$decoder getLayer]
+      set half [expr {[$layer getWidth] / 2}]
+      set last {}
+    } elseif {$op == $odb::dbWireDecoder_RULE} {
+      set half [expr {[[$decoder getRule] getWidth] / 2}]
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      if {[llength $last] && [dict exists $::layer_bloat [$layer getName]]} {
+        lassign $last x1 y1
+        lassign $point x2 y2
+        lappend rects [list [$layer getName] [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
+          [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]]
+      }
+      set last $point
+    } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+      set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      lappend rects {*}[via_rects $via {*}$last]
+      set bottom [$via getBottomLayer]
+      set layer [expr {[$layer getName] eq [$bottom getName] ? [$via getTopLayer] : $bottom}]
+      set half [expr {[$layer getWidth] / 2}]
+    }
+  }
+  return $rects
+}
+# Pin and obstruction shapes of a placed cell, supply pins left out
+proc cell_rects {inst} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  set boxes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
+    }
+  }
+  set rects {}
+  foreach box $boxes {
+    set layer [[$box getTechLayer] getName]
+    if {![dict exists $::layer_bloat $layer]} {
+      continue
+    }
+    set xl [$box xMin]; set yl [$box yMin]; set xh [$box xMax]; set yh [$box yMax]
+    switch $orient {
+      R0 {}
+      MX { lassign [list [expr {$height - $yh}] [expr {$height - $yl}]] yl yh }
+      MY { lassign [list [expr {$width - $xh}] [expr {$width - $xl}]] xl xh }
+      R180 {
+        lassign [list [expr {$height - $yh}] [expr {$height - $yl}]] yl yh
+        lassign [list [expr {$width - $xh}] [expr {$width - $xl}]] xl xh
+      }
+      default { error "eco1: [$inst getName] has orientation $orient" }
+    }
+    lappend rects [list $layer [expr {$xl + $x}] [expr {$yl + $y}] [expr {$xh + $x}] [expr {$yh + $y}]]
+  }
+  return $rects
+}
+# The region: the new cells' box, 20 um larger on each side
+set region_box {}
+foreach inst $added {
+  set box [$inst getBBox]
+  if {$region_box eq {}} {
+    set region_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    lassign $region_box rx1 ry1 rx2 ry2
+    set region_box [list [expr {min($rx1, [$box xMin])}] [expr {min($ry1, [$box yMin])}] \
+      [expr {max($rx2, [$box xMax])}] [expr {max($ry2, [$box yMax])}]]
+  }
+}
+lassign $region_box rx1 ry1 rx2 ry2
+set margin [expr {20 * $dbu}]
+set rx1 [expr {$rx1 - $margin}]; set ry1 [expr {$ry1 - $margin}]
+set rx2 [expr {$rx2 + $margin}]; set ry2 [expr {$ry2 + $margin}]
+set wire_bins [dict create]
+set wire_rect_count 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  foreach rect [wire_rects $wire] {
+    lassign $rect layer xl yl xh yh
+    if {$xh < $rx1 || $xl > $rx2 || $yh < $ry1 || $yl > $ry2} {
+      continue
+    }
+    incr wire_rect_count
+    foreach bin [rect_bins [lrange $rect 1 4]] {
+      dict lappend wire_bins $layer,$bin [list [$net getName] $xl $yl $xh $yh]
+    }
+  }
+}
+puts "eco1: $wire_rect_count shapes of untouched wires on M1, V1 and M2 near the new cells"
+proc cell_conflicts {inst} {
+  set found {}
+  foreach rect [cell_rects $inst] {
+    lassign $rect layer xl yl xh yh
+    lassign [dict get $::layer_bloat $layer] bx by
+    set xl [expr {$xl - $bx}]; set xh [expr {$xh + $bx}]
+    set yl [expr {$yl - $by}]; set yh [expr {$yh + $by}]
+    foreach bin [rect_bins [list $xl $yl $xh $yh]] {
+      if {![dict exists $::wire_bins $layer,$bin]} {
+        continue
+      }
+      foreach shape [dict get $::wire_bins $layer,$bin] {
+        lassign $shape name wxl wyl wxh wyh
+        if {$wxl < $xh && $wxh > $xl && $wyl < $yh && $wyh > $yl} {
+          lappend found "$name on $layer"
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+set blockages {}
+for {set round 1} {1} {incr round} {
+  set moving {}
+  foreach inst $added {
+    set found [cell_conflicts $inst]
+    if {[llength $found]} {
+      puts "eco1: round $round, [$inst getName] touches [join $found {, }]"
+      lappend moving $inst
+    }
+  }
+  if {![llength $moving]} {
+    break
+  }
+  if {$round > 10} {
+    error "eco1: [llength $moving] new cells still touch start wires after 10 rounds"
+  }
+  foreach inst $moving {
+    set box [$inst getBBox]
+    lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $moving $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      dict set statuses [$inst getName] PLACED
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement -max_displacement {40 20}
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+  }
+}
+puts "eco1: new cells clear of the start wires after [expr {$round - 1}] rounds of moves"
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
 check_placement -verbose
 foreach inst $added {
   set location [$inst getLocation]
@@ -412,21 +607,10 @@ foreach net [$block getNets] {
 }
 puts "eco1: $unrouted nets without wires before detailed routing"
 
-# The clock tree's non-default rules come off every untouched net for the router and go back
-# after it. With them in place the router read the pin vias of 231 untouched clock nets next to
-# the rails as spacing errors (513 of its 762 markers after the first iteration) and reopened
-# those nets across the die. R13's ECO, which did not converge, was held by M1 and M2 spacing
-# markers of the same count.
-set held_rules [dict create]
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && ![dict exists $touched [$net getName]]} {
-    dict set held_rules [$net getName] $rule
-    $net setNonDefaultRule NULL
-  }
-}
-puts "eco1: non-default rules held off [dict size $held_rules] untouched nets for routing"
-
+# The clock tree's non-default rules stay on. In R18 they came off every untouched net for the
+# router, because with them in place the router reopened 231 untouched clock nets (513 of its 762
+# markers after the first iteration were their pin vias next to the rails). Held as fixed wiring,
+# those nets are no longer the router's to reopen, and it sees their true widths.
 # Every untouched net is held as fixed wiring for the router and gets its own wire back after it.
 # The router takes a net as fixed when the first path of its wire is FIXED, and then neither rips
 # it up nor moves it. In R18 it moved 11 untouched neighbours of the new cells and wrote the 230
@@ -475,8 +659,21 @@ if {[info exists ::env(DRT_PASSES)] && $::env(DRT_PASSES) ne ""} {
   set bound [list -droute_end_iter $::env(DRT_PASSES)]
 }
 detailed_route -output_drc $eco_out/reports/eco1_route_drc.rpt -save_guide_updates -verbose 1 {*}$bound
-dict for {name rule} $held_rules {
-  [$block findNet $name] setNonDefaultRule $rule
+# The router's markers at its end: the report must exist and hold none
+set drc_report $eco_out/reports/eco1_route_drc.rpt
+if {![file exists $drc_report]} {
+  error "eco1: the router wrote no marker report"
+}
+set drc_file [open $drc_report]
+set drc_text [read $drc_file]
+close $drc_file
+set markers [regexp -all -line {^\s*violation type} $drc_text]
+if {!$markers && [string trim $drc_text] ne ""} {
+  error "eco1: the router's marker report holds lines that are not markers"
+}
+puts "eco1: $markers router markers at the end"
+if {$markers} {
+  exit 1
 }
 # The shapes of a wire as a sorted list: segments by layer and end points, vias by name and
 # place, and the count of patch rectangles (their offsets are not read from Tcl).
