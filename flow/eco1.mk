@@ -4,8 +4,10 @@ ECO1_SRC := $(ECO1_DIR)/src
 ECO1_PATCH := eco/copy_disable.patch
 ECO1_CONFIG := signoff/lopper_lsu_eco1.toml
 ECO1_SOURCES := $(RTL_FILES) $(shell find tb model tests doc -type f -not -name '*.pyc' | sort) design.json
+# ECO1_HOLD=1 is the change stage's trial mode that keeps every untouched wire (run R19)
+ECO1_HOLD ?=
 ECO1_ENV = KIT_DIR=$(KIT_DIR) OUT=$(ECO1_DIR) SDC=$(SDC_FILES) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
-  DRT_PASSES= ECO_SCOPE=swap
+  DRT_PASSES= ECO_SCOPE=swap ECO1_HOLD=$(ECO1_HOLD)
 eco1_timer = /usr/bin/time -a -o $(ECO1_DIR)/logs/stage_times.txt -f "$(1) $(THREADS) threads %e s %M kB"
 
 .PHONY: eco1-src eco1-synth eco1-change eco1 eco1-final-timing eco1-gds eco1-bench eco1-clock-report eco1-own-checks \
@@ -25,7 +27,9 @@ $(ECO1_DIR)/stamps/synth.sum: $(ECO1_DIR)/src.done flow/synth.tcl FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(ECO1_DIR)/stamps/change.sum: $(BUILD_DIR)/final.odb $(BUILD_DIR)/scan_chains.txt flow/eco1_change.tcl flow/read_kit.tcl \
   flow/layer_rc.tcl $(SDC_FILES) FORCE
-	$(eco1_stamp)
+	@mkdir -p $(ECO1_DIR)/stamps
+	@{ sha256sum $(filter-out FORCE,$^); echo "ECO1_HOLD=$(ECO1_HOLD)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(ECO1_DIR)/stamps/eco.sum: $(ECO1_DIR)/routed.odb $(ECO1_DIR)/routed.spef flow/eco.tcl flow/eco_swap.tcl flow/read_kit.tcl \
   flow/layer_rc.tcl $(SDC_FILES) FORCE
 	$(eco1_stamp)

@@ -2,6 +2,10 @@
 # The new flops and gates are joined to existing nets found from the registers that they sit
 # beside, placed next to their loads with every start cell locked, and only the nets that they
 # touch are routed again.
+# By default the router may move untouched wires next to the new cells (run R18, which signed off
+# clean but for the count of rerouted nets). ECO1_HOLD=1 is a trial mode that keeps every untouched
+# wire as it was (run R19): it routed exactly the 63 touched nets, but its layout held one short
+# at a new flop's QN pin, so it is not the default.
 set corners {slow fast}
 source flow/read_kit.tcl
 read_db $::env(START)
@@ -15,6 +19,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set db [ord::get_db]
 set eco_out $::env(OUT)
+set keep_wires [expr {[info exists ::env(ECO1_HOLD)] && $::env(ECO1_HOLD) eq "1"}]
 
 proc find_inst {name} {
   set inst [$::block findInst $name]
@@ -273,199 +278,203 @@ dict for {name status} $statuses {
   [$block findInst $name] setPlacementStatus $status
 }
 
-# The start wires stay where they are, so a new cell may not sit where a pin of it would touch
-# one. The scan flop's SE pin is a bar on M2, and in R18's routing check the flops' pins shorted
-# or stood too close to untouched M2 wires that run across their sites. Shapes of the untouched
-# start wires on M1, V1 and M2 near the new cells are binned by micron; a new cell with a pin or
-# obstruction within the bloat of one gets a blockage over its place and is legalised again.
-# The bloat is the kit's spacing across a layer's direction (17 nm, under its 18 nm) and its
-# end-of-line keep-out and end-to-end spacing along it (M1 35 nm, M2 40 nm).
-set dbu [$block getDbUnitsPerMicron]
-set layer_bloat [dict create M1 {17 35} V1 {17 17} M2 {40 17}]
-proc rect_bins {rect} {
-  lassign $rect xl yl xh yh
-  set bins {}
-  for {set i [expr {$xl / $::dbu}]} {$i <= $xh / $::dbu} {incr i} {
-    for {set j [expr {$yl / $::dbu}]} {$j <= $yh / $::dbu} {incr j} {
-      lappend bins $i,$j
-    }
-  }
-  return $bins
-}
-proc via_rects {via x y} {
-  set rects {}
-  foreach box [$via getBoxes] {
-    set layer [[$box getTechLayer] getName]
-    if {[dict exists $::layer_bloat $layer]} {
-      lappend rects [list $layer [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
-        [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
-    }
-  }
-  return $rects
-}
-# Segments with the layer's or the rule's width and a half-width extension; vias with their
-# boxes. Patch rectangles are not read (their offsets are not available from Tcl).
-proc wire_rects {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set rects {}
-  set layer NULL
-  set last {}
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
-        || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
-      set layer [$decoder getLayer]
-      set half [expr {[$layer getWidth] / 2}]
-      set last {}
-    } elseif {$op == $odb::dbWireDecoder_RULE} {
-      set half [expr {[[$decoder getRule] getWidth] / 2}]
-    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-      set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
-      if {[llength $last] && [dict exists $::layer_bloat [$layer getName]]} {
-        lassign $last x1 y1
-        lassign $point x2 y2
-        lappend rects [list [$layer getName] [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
-          [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]]
+# ECO1_HOLD=1 (a trial mode, not yet signed off): the new cells are kept clear of the start
+# wires, and every untouched net is held as fixed wiring for the router (below).
+if {$keep_wires} {
+  # The start wires stay where they are, so a new cell may not sit where a pin of it would touch
+  # one. The scan flop's SE pin is a bar on M2, and in the routing check of run R19's first
+  # trial the flops' pins shorted or stood too close to untouched M2 wires across their sites. Shapes of the untouched
+  # start wires on M1, V1 and M2 near the new cells are binned by micron; a new cell with a pin or
+  # obstruction within the bloat of one gets a blockage over its place and is legalised again.
+  # The bloat is the kit's spacing across a layer's direction (17 nm, under its 18 nm) and its
+  # end-of-line keep-out and end-to-end spacing along it (M1 35 nm, M2 40 nm).
+  set dbu [$block getDbUnitsPerMicron]
+  set layer_bloat [dict create M1 {17 35} V1 {17 17} M2 {40 17}]
+  proc rect_bins {rect} {
+    lassign $rect xl yl xh yh
+    set bins {}
+    for {set i [expr {$xl / $::dbu}]} {$i <= $xh / $::dbu} {incr i} {
+      for {set j [expr {$yl / $::dbu}]} {$j <= $yh / $::dbu} {incr j} {
+        lappend bins $i,$j
       }
-      set last $point
-    } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
-      set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
-      lappend rects {*}[via_rects $via {*}$last]
-      set bottom [$via getBottomLayer]
-      set layer [expr {[$layer getName] eq [$bottom getName] ? [$via getTopLayer] : $bottom}]
-      set half [expr {[$layer getWidth] / 2}]
     }
+    return $bins
   }
-  return $rects
-}
-# Pin and obstruction shapes of a placed cell, supply pins left out
-proc cell_rects {inst} {
-  set master [$inst getMaster]
-  set width [$master getWidth]
-  set height [$master getHeight]
-  lassign [$inst getLocation] x y
-  set orient [$inst getOrient]
-  set boxes [$master getObstructions]
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach mpin [$mterm getMPins] {
-      lappend boxes {*}[$mpin getGeometry]
-    }
-  }
-  set rects {}
-  foreach box $boxes {
-    set layer [[$box getTechLayer] getName]
-    if {![dict exists $::layer_bloat $layer]} {
-      continue
-    }
-    set xl [$box xMin]; set yl [$box yMin]; set xh [$box xMax]; set yh [$box yMax]
-    switch $orient {
-      R0 {}
-      MX { lassign [list [expr {$height - $yh}] [expr {$height - $yl}]] yl yh }
-      MY { lassign [list [expr {$width - $xh}] [expr {$width - $xl}]] xl xh }
-      R180 {
-        lassign [list [expr {$height - $yh}] [expr {$height - $yl}]] yl yh
-        lassign [list [expr {$width - $xh}] [expr {$width - $xl}]] xl xh
+  proc via_rects {via x y} {
+    set rects {}
+    foreach box [$via getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[dict exists $::layer_bloat $layer]} {
+        lappend rects [list $layer [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+          [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
       }
-      default { error "eco1: [$inst getName] has orientation $orient" }
     }
-    lappend rects [list $layer [expr {$xl + $x}] [expr {$yl + $y}] [expr {$xh + $x}] [expr {$yh + $y}]]
+    return $rects
   }
-  return $rects
-}
-# The region: the new cells' box, 20 um larger on each side
-set region_box {}
-foreach inst $added {
-  set box [$inst getBBox]
-  if {$region_box eq {}} {
-    set region_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  } else {
-    lassign $region_box rx1 ry1 rx2 ry2
-    set region_box [list [expr {min($rx1, [$box xMin])}] [expr {min($ry1, [$box yMin])}] \
-      [expr {max($rx2, [$box xMax])}] [expr {max($ry2, [$box yMax])}]]
-  }
-}
-lassign $region_box rx1 ry1 rx2 ry2
-set margin [expr {20 * $dbu}]
-set rx1 [expr {$rx1 - $margin}]; set ry1 [expr {$ry1 - $margin}]
-set rx2 [expr {$rx2 + $margin}]; set ry2 [expr {$ry2 + $margin}]
-set wire_bins [dict create]
-set wire_rect_count 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $touched [$net getName]]} {
-    continue
-  }
-  foreach rect [wire_rects $wire] {
-    lassign $rect layer xl yl xh yh
-    if {$xh < $rx1 || $xl > $rx2 || $yh < $ry1 || $yl > $ry2} {
-      continue
+  # Segments with the layer's or the rule's width and a half-width extension; vias with their
+  # boxes. Patch rectangles are not read (their offsets are not available from Tcl).
+  proc wire_rects {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set rects {}
+    set layer NULL
+    set last {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+          || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+        set layer [$decoder getLayer]
+        set half [expr {[$layer getWidth] / 2}]
+        set last {}
+      } elseif {$op == $odb::dbWireDecoder_RULE} {
+        set half [expr {[[$decoder getRule] getWidth] / 2}]
+      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+        if {[llength $last] && [dict exists $::layer_bloat [$layer getName]]} {
+          lassign $last x1 y1
+          lassign $point x2 y2
+          lappend rects [list [$layer getName] [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
+            [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]]
+        }
+        set last $point
+      } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+        set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        lappend rects {*}[via_rects $via {*}$last]
+        set bottom [$via getBottomLayer]
+        set layer [expr {[$layer getName] eq [$bottom getName] ? [$via getTopLayer] : $bottom}]
+        set half [expr {[$layer getWidth] / 2}]
+      }
     }
-    incr wire_rect_count
-    foreach bin [rect_bins [lrange $rect 1 4]] {
-      dict lappend wire_bins $layer,$bin [list [$net getName] $xl $yl $xh $yh]
-    }
+    return $rects
   }
-}
-puts "eco1: $wire_rect_count shapes of untouched wires on M1, V1 and M2 near the new cells"
-proc cell_conflicts {inst} {
-  set found {}
-  foreach rect [cell_rects $inst] {
-    lassign $rect layer xl yl xh yh
-    lassign [dict get $::layer_bloat $layer] bx by
-    set xl [expr {$xl - $bx}]; set xh [expr {$xh + $bx}]
-    set yl [expr {$yl - $by}]; set yh [expr {$yh + $by}]
-    foreach bin [rect_bins [list $xl $yl $xh $yh]] {
-      if {![dict exists $::wire_bins $layer,$bin]} {
+  # Pin and obstruction shapes of a placed cell, supply pins left out
+  proc cell_rects {inst} {
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+    set boxes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
         continue
       }
-      foreach shape [dict get $::wire_bins $layer,$bin] {
-        lassign $shape name wxl wyl wxh wyh
-        if {$wxl < $xh && $wxh > $xl && $wyl < $yh && $wyh > $yl} {
-          lappend found "$name on $layer"
+      foreach mpin [$mterm getMPins] {
+        lappend boxes {*}[$mpin getGeometry]
+      }
+    }
+    set rects {}
+    foreach box $boxes {
+      set layer [[$box getTechLayer] getName]
+      if {![dict exists $::layer_bloat $layer]} {
+        continue
+      }
+      set xl [$box xMin]; set yl [$box yMin]; set xh [$box xMax]; set yh [$box yMax]
+      switch $orient {
+        R0 {}
+        MX { lassign [list [expr {$height - $yh}] [expr {$height - $yl}]] yl yh }
+        MY { lassign [list [expr {$width - $xh}] [expr {$width - $xl}]] xl xh }
+        R180 {
+          lassign [list [expr {$height - $yh}] [expr {$height - $yl}]] yl yh
+          lassign [list [expr {$width - $xh}] [expr {$width - $xl}]] xl xh
+        }
+        default { error "eco1: [$inst getName] has orientation $orient" }
+      }
+      lappend rects [list $layer [expr {$xl + $x}] [expr {$yl + $y}] [expr {$xh + $x}] [expr {$yh + $y}]]
+    }
+    return $rects
+  }
+  # The region: the new cells' box, 20 um larger on each side
+  set region_box {}
+  foreach inst $added {
+    set box [$inst getBBox]
+    if {$region_box eq {}} {
+      set region_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $region_box rx1 ry1 rx2 ry2
+      set region_box [list [expr {min($rx1, [$box xMin])}] [expr {min($ry1, [$box yMin])}] \
+        [expr {max($rx2, [$box xMax])}] [expr {max($ry2, [$box yMax])}]]
+    }
+  }
+  lassign $region_box rx1 ry1 rx2 ry2
+  set margin [expr {20 * $dbu}]
+  set rx1 [expr {$rx1 - $margin}]; set ry1 [expr {$ry1 - $margin}]
+  set rx2 [expr {$rx2 + $margin}]; set ry2 [expr {$ry2 + $margin}]
+  set wire_bins [dict create]
+  set wire_rect_count 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    foreach rect [wire_rects $wire] {
+      lassign $rect layer xl yl xh yh
+      if {$xh < $rx1 || $xl > $rx2 || $yh < $ry1 || $yl > $ry2} {
+        continue
+      }
+      incr wire_rect_count
+      foreach bin [rect_bins [lrange $rect 1 4]] {
+        dict lappend wire_bins $layer,$bin [list [$net getName] $xl $yl $xh $yh]
+      }
+    }
+  }
+  puts "eco1: $wire_rect_count shapes of untouched wires on M1, V1 and M2 near the new cells"
+  proc cell_conflicts {inst} {
+    set found {}
+    foreach rect [cell_rects $inst] {
+      lassign $rect layer xl yl xh yh
+      lassign [dict get $::layer_bloat $layer] bx by
+      set xl [expr {$xl - $bx}]; set xh [expr {$xh + $bx}]
+      set yl [expr {$yl - $by}]; set yh [expr {$yh + $by}]
+      foreach bin [rect_bins [list $xl $yl $xh $yh]] {
+        if {![dict exists $::wire_bins $layer,$bin]} {
+          continue
+        }
+        foreach shape [dict get $::wire_bins $layer,$bin] {
+          lassign $shape name wxl wyl wxh wyh
+          if {$wxl < $xh && $wxh > $xl && $wyl < $yh && $wyh > $yl} {
+            lappend found "$name on $layer"
+          }
         }
       }
     }
+    return [lsort -unique $found]
   }
-  return [lsort -unique $found]
-}
-set blockages {}
-for {set round 1} {1} {incr round} {
-  set moving {}
-  foreach inst $added {
-    set found [cell_conflicts $inst]
-    if {[llength $found]} {
-      puts "eco1: round $round, [$inst getName] touches [join $found {, }]"
-      lappend moving $inst
+  set blockages {}
+  for {set round 1} {1} {incr round} {
+    set moving {}
+    foreach inst $added {
+      set found [cell_conflicts $inst]
+      if {[llength $found]} {
+        puts "eco1: round $round, [$inst getName] touches [join $found {, }]"
+        lappend moving $inst
+      }
+    }
+    if {![llength $moving]} {
+      break
+    }
+    if {$round > 10} {
+      error "eco1: [llength $moving] new cells still touch start wires after 10 rounds"
+    }
+    foreach inst $moving {
+      set box [$inst getBBox]
+      lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set statuses [dict create]
+    foreach inst [$block getInsts] {
+      if {[lsearch -exact $moving $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        dict set statuses [$inst getName] PLACED
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    detailed_placement -max_displacement {40 20}
+    dict for {name status} $statuses {
+      [$block findInst $name] setPlacementStatus $status
     }
   }
-  if {![llength $moving]} {
-    break
+  puts "eco1: new cells clear of the start wires after [expr {$round - 1}] rounds of moves"
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
   }
-  if {$round > 10} {
-    error "eco1: [llength $moving] new cells still touch start wires after 10 rounds"
-  }
-  foreach inst $moving {
-    set box [$inst getBBox]
-    lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  set statuses [dict create]
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $moving $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-      dict set statuses [$inst getName] PLACED
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement -max_displacement {40 20}
-  dict for {name status} $statuses {
-    [$block findInst $name] setPlacementStatus $status
-  }
-}
-puts "eco1: new cells clear of the start wires after [expr {$round - 1}] rounds of moves"
-foreach blockage $blockages {
-  odb::dbBlockage_destroy $blockage
 }
 check_placement -verbose
 foreach inst $added {
@@ -607,51 +616,69 @@ foreach net [$block getNets] {
 }
 puts "eco1: $unrouted nets without wires before detailed routing"
 
-# The clock tree's non-default rules stay on. In R18 they came off every untouched net for the
-# router, because with them in place the router reopened 231 untouched clock nets (513 of its 762
-# markers after the first iteration were their pin vias next to the rails). Held as fixed wiring,
-# those nets are no longer the router's to reopen, and it sees their true widths.
-# Every untouched net is held as fixed wiring for the router and gets its own wire back after it.
-# The router takes a net as fixed when the first path of its wire is FIXED, and then neither rips
-# it up nor moves it. In R18 it moved 11 untouched neighbours of the new cells and wrote the 230
-# clock nets whose rules were held off back as taper segments, so that 304 nets read as routed
-# again against the 63 that the change touches. The held wire is an exact copy of the start
-# wire, and it goes back unchanged after routing.
-proc first_point {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set layer NULL
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op == $odb::dbWireDecoder_PATH && $layer eq "NULL"} {
-      set layer [$decoder getLayer]
-    } elseif {$op == $odb::dbWireDecoder_POINT && $layer ne "NULL"} {
-      return [list $layer {*}[$decoder getPoint]]
+if {!$keep_wires} {
+  # The clock tree's non-default rules come off every untouched net for the router and go back
+  # after it. With them in place the router read the pin vias of 231 untouched clock nets next to
+  # the rails as spacing errors (513 of its 762 markers after the first iteration) and reopened
+  # those nets across the die. R13's ECO, which did not converge, was held by M1 and M2 spacing
+  # markers of the same count.
+  set held_rules [dict create]
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && ![dict exists $touched [$net getName]]} {
+      dict set held_rules [$net getName] $rule
+      $net setNonDefaultRule NULL
     }
   }
-  error "eco1: wire of net [[$wire getNet] getName] has no path with a point"
-}
-set held_wires [dict create]
-set held_sizes [dict create]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $touched [$net getName]]} {
-    continue
+  puts "eco1: non-default rules held off [dict size $held_rules] untouched nets for routing"
+} else {
+  # The clock tree's non-default rules stay on. In R18 they came off every untouched net for the
+  # router, because with them in place the router reopened 231 untouched clock nets (513 of its 762
+  # markers after the first iteration were their pin vias next to the rails). Held as fixed wiring,
+  # those nets are no longer the router's to reopen, and it sees their true widths.
+  # Every untouched net is held as fixed wiring for the router and gets its own wire back after it.
+  # The router takes a net as fixed when the first path of its wire is FIXED, and then neither rips
+  # it up nor moves it. In R18 it moved 11 untouched neighbours of the new cells and wrote the 230
+  # clock nets whose rules were held off back as taper segments, so that 304 nets read as routed
+  # again against the 63 that the change touches. The held wire is an exact copy of the start
+  # wire, and it goes back unchanged after routing.
+  proc first_point {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer NULL
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_PATH && $layer eq "NULL"} {
+        set layer [$decoder getLayer]
+      } elseif {$op == $odb::dbWireDecoder_POINT && $layer ne "NULL"} {
+        return [list $layer {*}[$decoder getPoint]]
+      }
+    }
+    error "eco1: wire of net [[$wire getNet] getName] has no path with a point"
   }
-  set copy [odb::dbWire_create $block]
-  $copy append $wire
-  lassign [first_point $wire] layer x y
-  odb::dbWire_destroy $wire
-  set held [odb::dbWire_create $net]
-  set encoder [odb::dbWireEncoder]
-  $encoder begin $held
-  $encoder newPath $layer FIXED
-  $encoder addPoint $x $y
-  $encoder end
-  $held append $copy
-  dict set held_wires [$net getName] $copy
-  dict set held_sizes [$net getName] [$held length]
+  set held_wires [dict create]
+  set held_sizes [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    lassign [first_point $wire] layer x y
+    odb::dbWire_destroy $wire
+    set held [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $held
+    $encoder newPath $layer FIXED
+    $encoder addPoint $x $y
+    $encoder end
+    $held append $copy
+    dict set held_wires [$net getName] $copy
+    dict set held_sizes [$net getName] [$held length]
+  }
+  puts "eco1: [dict size $held_wires] untouched nets held as fixed wiring for routing"
+
 }
-puts "eco1: [dict size $held_wires] untouched nets held as fixed wiring for routing"
 
 # DRT_PASSES bounds the router for trials
 set bound {}
@@ -675,62 +702,68 @@ puts "eco1: $markers router markers at the end"
 if {$markers} {
   exit 1
 }
-# The shapes of a wire as a sorted list: segments by layer and end points, vias by name and
-# place, and the count of patch rectangles (their offsets are not read from Tcl).
-proc wire_shapes {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set shapes {}
-  set rects 0
-  set layer ""
-  set last {}
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
-        || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
-      set layer [[$decoder getLayer] getName]
-      set last {}
-    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-      set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
-      if {[llength $last] && $last ne $point} {
-        lappend shapes [list $layer {*}[lsort -integer -index 0 [lsort -integer -index 1 [list $last $point]]]]
+if {!$keep_wires} {
+  dict for {name rule} $held_rules {
+    [$block findNet $name] setNonDefaultRule $rule
+  }
+} else {
+  # The shapes of a wire as a sorted list: segments by layer and end points, vias by name and
+  # place, and the count of patch rectangles (their offsets are not read from Tcl).
+  proc wire_shapes {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set shapes {}
+    set rects 0
+    set layer ""
+    set last {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+          || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+        set layer [[$decoder getLayer] getName]
+        set last {}
+      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+        if {[llength $last] && $last ne $point} {
+          lappend shapes [list $layer {*}[lsort -integer -index 0 [lsort -integer -index 1 [list $last $point]]]]
+        }
+        set last $point
+      } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+        set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        lappend shapes [list [$via getName] {*}$last]
+        set bottom [[$via getBottomLayer] getName]
+        set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
+      } elseif {$op == $odb::dbWireDecoder_RECT} {
+        incr rects
       }
-      set last $point
-    } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
-      set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
-      lappend shapes [list [$via getName] {*}$last]
-      set bottom [[$via getBottomLayer] getName]
-      set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
-    } elseif {$op == $odb::dbWireDecoder_RECT} {
-      incr rects
+    }
+    return [list $rects [lsort -unique $shapes]]
+  }
+
+  # An untouched net whose wire the router wrote with other shapes was moved, and its start wire
+  # could then short the new routes: the stage stops and keeps the database for a look. A net
+  # written again with the same shapes (the clock nets with their rules held off) only changes
+  # its encoding.
+  set rewritten 0
+  set moved {}
+  dict for {name copy} $held_wires {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} {
+      lappend moved $name
+    } elseif {[wire_shapes $wire] ne [wire_shapes $copy]} {
+      lappend moved $name
+    } elseif {[$wire length] != [dict get $held_sizes $name]} {
+      incr rewritten
     }
   }
-  return [list $rects [lsort -unique $shapes]]
-}
-
-# An untouched net whose wire the router wrote with other shapes was moved, and its start wire
-# could then short the new routes: the stage stops and keeps the database for a look. A net
-# written again with the same shapes (the clock nets with their rules held off) only changes
-# its encoding.
-set rewritten 0
-set moved {}
-dict for {name copy} $held_wires {
-  set wire [[$block findNet $name] getWire]
-  if {$wire eq "NULL"} {
-    lappend moved $name
-  } elseif {[wire_shapes $wire] ne [wire_shapes $copy]} {
-    lappend moved $name
-  } elseif {[$wire length] != [dict get $held_sizes $name]} {
-    incr rewritten
+  puts "eco1: the router wrote $rewritten held nets again (other opcode count) with the same shapes"
+  if {[llength $moved]} {
+    puts "eco1: the router moved [llength $moved] held nets: [lrange $moved 0 19]"
+    write_db $eco_out/routed_moved.odb
+    exit 1
   }
+  dict for {name copy} $held_wires {
+    $copy attach [$block findNet $name]
+  }
+  puts "eco1: [dict size $held_wires] untouched nets have their start wires back"
 }
-puts "eco1: the router wrote $rewritten held nets again (other opcode count) with the same shapes"
-if {[llength $moved]} {
-  puts "eco1: the router moved [llength $moved] held nets: [lrange $moved 0 19]"
-  write_db $eco_out/routed_moved.odb
-  exit 1
-}
-dict for {name copy} $held_wires {
-  $copy attach [$block findNet $name]
-}
-puts "eco1: [dict size $held_wires] untouched nets have their start wires back"
 write_db $eco_out/routed.odb
