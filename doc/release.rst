@@ -15,8 +15,10 @@ The change is ``eco/copy_disable.patch`` on the sources of release 1.0 (RTL, ref
 model, case files, bench and specification), which ``make`` applies to a copy under
 ``build/eco1/src``, and ``flow/eco1_change.tcl`` on release 1.0's final database. The
 RTL, bench and flow scripts of release 1.0 are unchanged, and ``make`` still rebuilds
-its databases. The ECO adds four scan flops and 27 gates, routes the 63 nets that they
-touch and keeps every other cell and wire. ``signoff/lopper_lsu_eco1.toml`` signs it off
+its databases. The ECO adds four scan flops and 27 gates, keeps every other cell in
+place and routes the 63 nets that they touch. The router also moves 11 wires next to the
+new cells and writes 230 clock nets back without their non-default rule, so the goal on
+rerouted nets is not met yet (run R19). ``signoff/lopper_lsu_eco1.toml`` signs it off
 with the same locked limits, a ``[frozen]`` table on release 1.0's final database, and
 goals on the cells added, removed and moved and the nets rerouted.
 

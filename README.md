@@ -14,27 +14,23 @@ each predictor copy off for lookups, as an ECO on release 1.0's routed database:
 
 ![Layout](runs/layout.png)
 
-The picture is release 1.1's final database of run R18, fill left out: macros in dark grey,
-issue-queue flops in red, load-queue flops in blue, predictor flops in green, register-port
-flops in ochre, all other cells in light grey, and the 31 cells of the ECO in magenta, drawn
-1 um larger on each side so that they show.
+The picture is release 1.1's final database of run R18 (R19 rebuilt it byte for byte), fill
+left out: macros in dark grey, issue-queue flops in red, load-queue flops in blue, predictor
+flops in green, register-port flops in ochre, all other cells in light grey, and the 31 cells
+of the ECO in magenta, drawn 1 um larger on each side so that they show.
 
 ## Targets and results
 
-Figures come from run R18 (runs/r18_copy_disable_eco.rst, commit of this landing): release
-1.0's database rebuilt by `make gds` in a clean clone of 50af97f, the ECO on it by `make
-eco1-gds`, and `make signoff SIGNOFF_FLAGS=--record`, which runs the sign-off command on
-signoff/lopper_lsu_eco1.toml and the project's own checks on the ECO's final database. The
-sign-off run gave **SIGNOFF FAIL**: 28 checks passed, and two failed. The goals check failed
-on `nets_rerouted` (304 against 63), which stands in signoff/pending, and the faults check
-failed because its copy of the project left out the kit's Liberty files. With the fault's
-`needs` set, `make signoff` ran again (16 min 43 s) and gave **SIGNOFF OPEN**: 30 checks
-passed, faults and record among them, and only the pending goal is open. So release 1.1 is
-not signed off. The project's own
-checks passed on the same database. Slack, power and IR drop rest on the typical-only SRAM
-view, so they are estimates.
+Figures come from run R19 (runs/r19_held_wire_eco.rst): `make signoff SIGNOFF_FLAGS=--record`
+in a fresh clone of commit 0e1079a with an empty build folder, one call of 2 h 39 min. It
+built release 1.0's database, byte for byte as in R18, then the ECO on it, also byte for byte
+as in R18, and it ran the sign-off command on signoff/lopper_lsu_eco1.toml and the project's
+own checks on the ECO's final database. The sign-off gave **SIGNOFF OPEN**. 28 checks passed,
+and only the goal `nets_rerouted` (304 against 63), which stands in signoff/pending, is open.
+So release 1.1 is not signed off. The own checks passed. Slack, power and IR drop rest on the
+typical-only SRAM view, so they are estimates.
 
-| Target (specification) | Limit | Measured (R18, release 1.1) | Status |
+| Target (specification) | Limit | Measured (R19, release 1.1) | Status |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1.25 ns | setup +2.0 ps in func at SS (disp_lq_free[3]), +297.6 ps at TT, +403.7 ps at FF; shift +825.5 ps at SS | met, estimate |
 | Hold at SS and FF | 8 ps uncertainty | +0.4 ps at FF at a write-data pin of predictor copy 3, bank 0, in both modes; +26.2 ps at SS, +11.8 ps at TT | met, estimate |
@@ -61,8 +57,9 @@ view, so they are estimates.
 
 ## State
 
-The last whole sign-off run is that of release 1.1 in run R18 (above); runs/signoff.csv holds
-its figures under `lopper_lsu_eco1`, and release 1.0's under `lopper_lsu` (run R17). RTL freeze
+The last whole sign-off run is that of release 1.1 in run R19 (above), from a clean checkout.
+runs/signoff.csv holds its figures under `lopper_lsu_eco1`, which equal R18's, and release
+1.0's under `lopper_lsu` (run R17). RTL freeze
 is declared at commit 7a6d045 (doc/plan.rst, RTL freeze), and release 1.1's only RTL change
 is the patch in eco/. signoff/pending holds one row, the ECO's rerouted nets.
 
@@ -85,6 +82,9 @@ Closed:
   `read_q` in the lookup cycle), the model, a case file with the bits set and a twelfth run,
   `+test=disable`. The change was reviewed from the requirements and the plan (findings E1 to
   E10 in doc/design_review.rst). CI runs the patched bench through the ECO's configuration.
+* `make signoff` of release 1.1 from a clean checkout in one call (run R19): 2 h 39 min, with
+  every database of both releases equal byte for byte to R18's, and SIGNOFF OPEN with only the
+  pending goal open.
 * Release 1.1's ECO (run R18): 31 cells added, none moved or removed, the clk chains within
   one flop, the router converged in four iterations (208, 22, 18, 0 markers), and timing,
   slew, LVS, DRC, equivalence, gate simulation, mutants and coverage pass. The router now
@@ -98,23 +98,23 @@ Closed:
 
 Open (details in the run records):
 
-* Release 1.1 is not signed off, and not tagged. Its first sign-off run failed on two checks.
-  `nets_rerouted` read 304 against the 63 nets that the change touches: 230 are clock nets
-  whose non-default rule the ECO held off for the router, and whose wires, with every shape
-  kept, are now written as taper segments, outside the rule, and 11 are neighbours that the
-  router moved. A trial that kept the rules on those nets had the router write them all
-  again too, so the next step is to route the 63 nets in a session that holds every other
-  net as special wiring. The faults check failed because the fault's copy of the project
-  left out the kit's Liberty files in a build folder over 3 GB. With `needs` set, a second
-  whole run gave SIGNOFF OPEN, with only that goal open.
-* `make signoff` for release 1.1 has not run from a clean checkout in one call. On this
-  machine release 1.0 took 1 h 57 min, the ECO about 20 min and the sign-off run with the
-  own checks about 18 min, each with other work beside it, which suggests that one call fits
-  in six hours.
-* The release run of 1.1 has not run. The views of 1.1 were built and checked on R18's ECO
-  database (`make views views-check VIEWS_BUILD=build/eco1`: no model arc optimistic, the
-  eight stand-alone slacks equal to final-timing, the LVS netlist's 209,196 instances equal
-  to the database's; runs/reports/r18_eco1_views_check.txt).
+* Release 1.1 is not signed off, and not tagged. The goal `nets_rerouted` reads 304 against
+  the 63 nets that the change touches, and it stands in signoff/pending. The default ECO
+  holds the clock nets' non-default rules off for the router. The router then writes the
+  230 untouched clock nets back as taper segments, and it moves 11 neighbours of the new
+  cells. Run R19 built a trial mode, `ECO1_HOLD=1`, that keeps every untouched wire byte
+  for byte: the router takes each such net as fixed wiring, and the new cells are placed
+  clear of the start wires. It routed exactly the 63 nets (frozen check passed), but its
+  layout held one short. The short is at the `QN` pin of copy 3's new flop: the router's
+  preferred access point for that pin lies on a track under an untouched M2 wire, and the
+  pin's other strip lies under another. So that mode is not the default. The next step is a
+  repair stage on the routed database, which would move the cell behind a short and route
+  its nets again with everything else held (runs/r19_held_wire_eco.rst).
+* The release run of 1.1 has not run, because a run with an open item cannot pass it. The
+  views of 1.1 were built and checked on R18's ECO database, which R19 rebuilt byte for byte
+  (`make views views-check VIEWS_BUILD=build/eco1`: no model arc optimistic, the eight
+  stand-alone slacks equal to final-timing, the LVS netlist's 209,196 instances equal to the
+  database's; runs/reports/r18_eco1_views_check.txt).
 * The router takes about half of release 1.0's build. Its first iteration leaves 24,607
   markers, most of them M2 end-of-line keep-outs inside the complex AND-OR and OR-AND cells,
   and M4 markers along four of the 41 power strap columns (R17 record).
@@ -159,7 +159,7 @@ as signed off.
 | `make synth` / `make global-place` / `make place` | Synthesis; floorplan, power grid, scan swap, global placement, chain stitching and legalisation; design and timing repair (build/lopper_lsu/) |
 | `make cts` / `make hold` / `make global-route` / `make route` / `make eco` / `make finish` / `make gds` | Clock tree with setup repair, hold repair at SS and FF, global routing with setup and hold repair, detailed routing to convergence, its first session stopped after iteration `DRT_CHUNK` (default 7) and continued in a new one (`DRT_PASSES=N` bounds it for trials), flavour swaps for setup, slew and hold on the extracted wires, then on clock buffers for the paths that still fail, which keep every wire (`ECO_SCOPE=full` repairs with sizing and buffers and routes the changed nets again); routing, extraction, the ECO and finish run on `ROUTE_THREADS` (default 15), the other stages on `THREADS` (default 8), fill and final views (database, DEF, netlist, SPEF) with `make final-timing` at SS and FF in both modes, GDS |
 | `make ir-estimate` / `make route-markers` / `make synth-units` | Static IR drop of the placed database (an estimate with default activity), the router's markers classed by what they touch with a map, synthesis with the units kept for the cell counts by unit |
-| `make signoff` | Release 1.1 from the committed files: release 1.0's database, the ECO on it (`make eco1-gds`: patched sources, patched synthesis for equivalence, the change, flavour swaps, finish, GDS in build/eco1/), then the sign-off run on signoff/lopper_lsu_eco1.toml and the project's own scripts on the ECO's final database |
+| `make signoff` | Release 1.1 from the committed files: release 1.0's database, the ECO on it (`make eco1-gds`: patched sources, patched synthesis for equivalence, the change, flavour swaps, finish, GDS in build/eco1/), then the sign-off run on signoff/lopper_lsu_eco1.toml and the project's own scripts on the ECO's final database; `ECO1_HOLD=1` selects the change stage's trial mode that keeps every untouched wire (run R19, not signed off) |
 | `make signoff-1.0` | Release 1.0 alone: its sign-off run on signoff/lopper_lsu.toml and the own scripts on its final database |
 | `signoff run signoff/lopper_lsu.toml --release -j 12 --out build/signoff/release` | The release run on the final database that `make signoff` built: every check, with nothing allowed to stay open, and the run's figures compared with runs/signoff.csv |
 | `make views` / `make views-check` | Hand-off views in build/lopper_lsu/views/ (`VIEWS_BUILD=build/eco1` for release 1.1): the abstract LEF with the core's M7 tracks free, SPEF at SS (max RC) and FF (min RC), Liberty models at SS and FF in func and shift with the derates folded in and an early model of each, a stand-alone SDC of each corner and mode, the GDS, the timing netlist and the LVS netlist; then the models against flat timing, the SDC in a fresh session against final-timing, and the LVS netlist against the database |
