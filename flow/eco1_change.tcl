@@ -2,10 +2,8 @@
 # The new flops and gates are joined to existing nets found from the registers that they sit
 # beside, placed next to their loads with every start cell locked, and only the nets that they
 # touch are routed again.
-# By default the router may move untouched wires next to the new cells (run R18, which signed off
-# clean but for the count of rerouted nets). ECO1_HOLD=1 is a trial mode that keeps every untouched
-# wire as it was (run R19): it routed exactly the 63 touched nets, but its layout held one short
-# at a new flop's QN pin, so it is not the default.
+# Every untouched wire is kept as it was. ECO1_HOLD=0 selects run R18's method, in which the
+# router may move untouched wires next to the new cells and rewrites the clock nets.
 set corners {slow fast}
 source flow/read_kit.tcl
 read_db $::env(START)
@@ -19,7 +17,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set db [ord::get_db]
 set eco_out $::env(OUT)
-set keep_wires [expr {[info exists ::env(ECO1_HOLD)] && $::env(ECO1_HOLD) eq "1"}]
+set keep_wires [expr {![info exists ::env(ECO1_HOLD)] || $::env(ECO1_HOLD) ne "0"}]
 
 proc find_inst {name} {
   set inst [$::block findInst $name]
@@ -278,18 +276,15 @@ dict for {name status} $statuses {
   [$block findInst $name] setPlacementStatus $status
 }
 
-# ECO1_HOLD=1 (a trial mode, not yet signed off): the new cells are kept clear of the start
-# wires, and every untouched net is held as fixed wiring for the router (below).
+# New cells clear of the start wires
 if {$keep_wires} {
   # The start wires stay where they are, so a new cell may not sit where a pin of it would touch
-  # one. The scan flop's SE pin is a bar on M2, and in the routing check of run R19's first
-  # trial the flops' pins shorted or stood too close to untouched M2 wires across their sites. Shapes of the untouched
-  # start wires on M1, V1 and M2 near the new cells are binned by micron; a new cell with a pin or
-  # obstruction within the bloat of one gets a blockage over its place and is legalised again.
-  # The bloat is the kit's spacing across a layer's direction (17 nm, under its 18 nm) and its
-  # end-of-line keep-out and end-to-end spacing along it (M1 35 nm, M2 40 nm).
+  # one. In R19's first trial the flops' SE pins, a bar on M2, shorted untouched M2 wires across
+  # their sites. A new cell with a pin or obstruction within the bloat of a start wire's shape
+  # gets a blockage over its place and is legalised again. The bloat is the kit's spacing across
+  # a layer's direction (17 nm, under its 18 nm) and the end-of-line keep-out along it.
   set dbu [$block getDbUnitsPerMicron]
-  set layer_bloat [dict create M1 {17 35} V1 {17 17} M2 {40 17}]
+  set layer_bloat [dict create M1 {17 35} V1 {17 17} M2 {40 17} V2 {17 17} M3 {17 40}]
   proc rect_bins {rect} {
     lassign $rect xl yl xh yh
     set bins {}
@@ -417,43 +412,142 @@ if {$keep_wires} {
       }
     }
   }
-  puts "eco1: $wire_rect_count shapes of untouched wires on M1, V1 and M2 near the new cells"
-  proc cell_conflicts {inst} {
+  puts "eco1: $wire_rect_count shapes of untouched wires on M1 to M3 near the new cells"
+  proc rect_conflicts {rect} {
+    lassign $rect layer xl yl xh yh
+    lassign [dict get $::layer_bloat $layer] bx by
+    set xl [expr {$xl - $bx}]; set xh [expr {$xh + $bx}]
+    set yl [expr {$yl - $by}]; set yh [expr {$yh + $by}]
     set found {}
-    foreach rect [cell_rects $inst] {
-      lassign $rect layer xl yl xh yh
-      lassign [dict get $::layer_bloat $layer] bx by
-      set xl [expr {$xl - $bx}]; set xh [expr {$xh + $bx}]
-      set yl [expr {$yl - $by}]; set yh [expr {$yh + $by}]
-      foreach bin [rect_bins [list $xl $yl $xh $yh]] {
-        if {![dict exists $::wire_bins $layer,$bin]} {
-          continue
-        }
-        foreach shape [dict get $::wire_bins $layer,$bin] {
-          lassign $shape name wxl wyl wxh wyh
-          if {$wxl < $xh && $wxh > $xl && $wyl < $yh && $wyh > $yl} {
-            lappend found "$name on $layer"
-          }
+    foreach bin [rect_bins [list $xl $yl $xh $yh]] {
+      if {![dict exists $::wire_bins $layer,$bin]} {
+        continue
+      }
+      foreach shape [dict get $::wire_bins $layer,$bin] {
+        lassign $shape name wxl wyl wxh wyh
+        if {$wxl < $xh && $wxh > $xl && $wyl < $yh && $wyh > $yl} {
+          lappend found "$name on $layer"
         }
       }
     }
+    return $found
+  }
+  proc cell_conflicts {inst} {
+    set found {}
+    foreach rect [cell_rects $inst] {
+      lappend found {*}[rect_conflicts $rect]
+    }
     return [lsort -unique $found]
+  }
+
+  # The router only reaches a pin through its own access points, which it finds from the cells
+  # alone. In R19's second trial every access point of the QN pin of copy 3's flop lay under an
+  # untouched M2 wire, and the router left a short there with no marker in its report. So each
+  # signal pin of a new cell needs one access point whose via is clear of the start wires.
+  # The access points of one pin follow each other in the block's list, so the run of the
+  # preferred point's master pin is taken, with points off the pin or off the via's tracks left
+  # out.
+  set access_vias [dict create]
+  foreach via [[ord::get_db_tech] getVias] {
+    if {[$via isDefault]} {
+      dict set access_vias [[$via getBottomLayer] getName] $via
+    }
+  }
+  set via_tracks [dict create]
+  foreach {pin_layer track_layer} {M1 M2 M2 M3} {
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $track_layer]]
+    set tracks [dict create]
+    foreach coordinate [expr {$pin_layer eq "M1" ? [$grid getGridY] : [$grid getGridX]}] {
+      dict set tracks $coordinate 1
+    }
+    dict set via_tracks $pin_layer $tracks
+  }
+  # An access point is kept relative to the origin of the placed cell, in its orientation
+  proc point_at {inst point} {
+    lassign [$inst getLocation] origin_x origin_y
+    lassign [$point getPoint] x y
+    return [list [expr {$x + $origin_x}] [expr {$y + $origin_y}]]
+  }
+  proc blocked_pins {inst} {
+    set blocked {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set preferred [lindex [$iterm getPrefAccessPoints] 0]
+      if {$preferred eq ""} {
+        error "eco1: $pin_name has no access point"
+      }
+      set mpin [$preferred getMPin]
+      set run [list $preferred]
+      foreach step {-1 1} {
+        for {set id [expr {[$preferred getId] + $step}]} {[dict exists $::access_points $id]} {incr id $step} {
+          set point [dict get $::access_points $id]
+          if {[$point getMPin] ne $mpin} {
+            break
+          }
+          lappend run $point
+        }
+      }
+      set box [$iterm getBBox]
+      lassign [point_at $inst $preferred] x y
+      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+        error "eco1: the preferred access point of $pin_name lies off the pin"
+      }
+      set candidates 0
+      set clear 0
+      foreach point $run {
+        lassign [point_at $inst $point] x y
+        set layer [[$point getLayer] getName]
+        set track [expr {$layer eq "M1" ? $y : $x}]
+        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]
+            || ![dict exists $::via_tracks $layer] || ![dict exists $::via_tracks $layer $track]} {
+          continue
+        }
+        incr candidates
+        set hits {}
+        foreach rect [via_rects [dict get $::access_vias $layer] $x $y] {
+          lappend hits {*}[rect_conflicts $rect]
+        }
+        if {![llength $hits]} {
+          set clear 1
+          break
+        }
+      }
+      if {!$clear} {
+        lappend blocked "$pin_name ($candidates access points)"
+      }
+    }
+    return $blocked
   }
   set blockages {}
   for {set round 1} {1} {incr round} {
+    pin_access
+    set access_points [dict create]
+    foreach point [$block getAccessPoints] {
+      dict set access_points [$point getId] $point
+    }
     set moving {}
     foreach inst $added {
       set found [cell_conflicts $inst]
       if {[llength $found]} {
         puts "eco1: round $round, [$inst getName] touches [join $found {, }]"
         lappend moving $inst
+        continue
+      }
+      set blocked [blocked_pins $inst]
+      if {[llength $blocked]} {
+        puts "eco1: round $round, no clear access point on [join $blocked {, }]"
+        lappend moving $inst
       }
     }
     if {![llength $moving]} {
       break
     }
-    if {$round > 10} {
-      error "eco1: [llength $moving] new cells still touch start wires after 10 rounds"
+    if {$round > 20} {
+      error "eco1: [llength $moving] new cells still touch start wires after 20 rounds"
     }
     foreach inst $moving {
       set box [$inst getBBox]
@@ -765,5 +859,61 @@ if {!$keep_wires} {
     $copy attach [$block findNet $name]
   }
   puts "eco1: [dict size $held_wires] untouched nets have their start wires back"
+
+  # The router's end report missed the short of R19's second trial, so every shape of the
+  # touched nets is checked against the untouched wires around it on all routing and cut
+  # layers. A bloat of 1 nm catches shapes that only abut.
+  set layer_bloat [dict create]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] in {ROUTING CUT}} {
+      dict set layer_bloat [$layer getName] {1 1}
+    }
+  }
+  set touched_rects {}
+  dict for {name value} $touched {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      foreach rect [wire_rects $wire] {
+        lappend touched_rects [list $name {*}$rect]
+      }
+    }
+  }
+  lassign [lrange [lindex $touched_rects 0] 2 end] rx1 ry1 rx2 ry2
+  foreach rect $touched_rects {
+    lassign $rect name layer xl yl xh yh
+    set rx1 [expr {min($rx1, $xl)}]; set ry1 [expr {min($ry1, $yl)}]
+    set rx2 [expr {max($rx2, $xh)}]; set ry2 [expr {max($ry2, $yh)}]
+  }
+  set wire_bins [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    foreach rect [wire_rects $wire] {
+      lassign $rect layer xl yl xh yh
+      if {$xh < $rx1 || $xl > $rx2 || $yh < $ry1 || $yl > $ry2} {
+        continue
+      }
+      foreach bin [rect_bins [lrange $rect 1 4]] {
+        dict lappend wire_bins $layer,$bin [list [$net getName] $xl $yl $xh $yh]
+      }
+    }
+  }
+  set shorts {}
+  foreach rect $touched_rects {
+    foreach found [rect_conflicts [lrange $rect 1 end]] {
+      lappend shorts "[lindex $rect 0] with $found at [expr {[lindex $rect 2] / double($dbu)}] [expr {[lindex $rect 3] / double($dbu)}] um"
+    }
+  }
+  set shorts [lsort -unique $shorts]
+  puts "eco1: [llength $touched_rects] shapes of touched nets, [llength $shorts] shorts with untouched wires"
+  if {[llength $shorts]} {
+    foreach short [lrange $shorts 0 19] {
+      puts "eco1: short $short"
+    }
+    write_db $eco_out/routed_short.odb
+    exit 1
+  }
 }
 write_db $eco_out/routed.odb
