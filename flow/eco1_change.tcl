@@ -134,7 +134,9 @@ puts "eco1: $fill_removed fill and decap cells removed"
 set_global_routing_layer_adjustment M2 0.55
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.15
-global_route -start_incremental -allow_congestion
+if {!$keep_wires} {
+  global_route -start_incremental -allow_congestion
+}
 
 # Nets of the register file
 # parity_inject is the CTRL bit whose next state (reset 0, load on a CTRL write) the new bits
@@ -701,7 +703,14 @@ close $touched_file
 # Guides for the touched nets from the incremental global route, which takes every other net's
 # route from its wires. A full global route here gave every net new guides, and the router
 # then reopened untouched clock nets across the die (762 markers after its first iteration).
-global_route -end_incremental -congestion_report_file $eco_out/reports/congestion_eco1.rpt
+# With the wires held the router cannot reopen them, and the global route is a full one,
+# because pin access in the placement rounds marks every net as changed for the incremental
+# global route, which then took every net's wire off.
+if {$keep_wires} {
+  global_route -allow_congestion -congestion_report_file $eco_out/reports/congestion_eco1.rpt
+} else {
+  global_route -end_incremental -congestion_report_file $eco_out/reports/congestion_eco1.rpt
+}
 set unrouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -709,6 +718,14 @@ foreach net [$block getNets] {
   }
 }
 puts "eco1: $unrouted nets without wires before detailed routing"
+if {$unrouted > [dict size $touched]} {
+  error "eco1: $unrouted nets without wires, more than the [dict size $touched] touched nets"
+}
+dict for {name net} $touched {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+    error "eco1: touched net $name has no global route"
+  }
+}
 
 if {!$keep_wires} {
   # The clock tree's non-default rules come off every untouched net for the router and go back
