@@ -4,10 +4,8 @@ ECO1_SRC := $(ECO1_DIR)/src
 ECO1_PATCH := eco/copy_disable.patch
 ECO1_CONFIG := signoff/lopper_lsu_eco1.toml
 ECO1_SOURCES := $(RTL_FILES) $(shell find tb model tests doc -type f -not -name '*.pyc' | sort) design.json
-# ECO1_HOLD=0 selects run R18's method, in which the router may move untouched wires
+# The change stage keeps every untouched wire (run R20); ECO1_HOLD=0 selects run R18's method
 ECO1_HOLD ?= 1
-# The held-wire router pass peaked at 42.7 GB on 15 threads (R19), close to this machine's 47 GB
-ECO1_CHANGE_THREADS ?= 8
 ECO1_ENV = KIT_DIR=$(KIT_DIR) OUT=$(ECO1_DIR) SDC=$(SDC_FILES) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
   DRT_PASSES= ECO_SCOPE=swap ECO1_HOLD=$(ECO1_HOLD)
 eco1_timer = /usr/bin/time -a -o $(ECO1_DIR)/logs/stage_times.txt -f "$(1) $(THREADS) threads %e s %M kB"
@@ -27,10 +25,10 @@ $(ECO1_DIR)/stamps/synth.sum: $(ECO1_DIR)/src.done flow/synth.tcl FORCE
 	@mkdir -p $(ECO1_DIR)/stamps
 	@{ sha256sum $(filter-out FORCE,$^); cd $(ECO1_SRC) && sha256sum rtl/*; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(ECO1_DIR)/stamps/change.sum: $(BUILD_DIR)/final.odb $(BUILD_DIR)/scan_chains.txt flow/eco1_change.tcl flow/read_kit.tcl \
-  flow/layer_rc.tcl $(SDC_FILES) FORCE
+$(ECO1_DIR)/stamps/change.sum: $(BUILD_DIR)/final.odb $(BUILD_DIR)/scan_chains.txt flow/eco1_change.tcl flow/eco1_access.tcl \
+  flow/read_kit.tcl flow/layer_rc.tcl $(SDC_FILES) FORCE
 	@mkdir -p $(ECO1_DIR)/stamps
-	@{ sha256sum $(filter-out FORCE,$^); echo "ECO1_HOLD=$(ECO1_HOLD) THREADS=$(ECO1_CHANGE_THREADS)"; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "ECO1_HOLD=$(ECO1_HOLD)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(ECO1_DIR)/stamps/eco.sum: $(ECO1_DIR)/routed.odb $(ECO1_DIR)/routed.spef flow/eco.tcl flow/eco_swap.tcl flow/read_kit.tcl \
   flow/layer_rc.tcl $(SDC_FILES) FORCE
@@ -60,9 +58,8 @@ $(ECO1_DIR)/synth.v: $(ECO1_DIR)/stamps/synth.sum $(BUILD_DIR)/setup.done
 	grep -A3 'Chip area' $(ECO1_DIR)/reports/synth_stat.txt
 
 # The change on release 1.0's final database, routed
-$(ECO1_DIR)/routed.spef $(ECO1_DIR)/eco.odb $(ECO1_DIR)/final.odb $(ECO1_DIR)/final.def \
+$(ECO1_DIR)/routed.odb $(ECO1_DIR)/routed.spef $(ECO1_DIR)/eco.odb $(ECO1_DIR)/final.odb $(ECO1_DIR)/final.def \
   $(ECO1_DIR)/final.v: private THREADS = $(ROUTE_THREADS)
-$(ECO1_DIR)/routed.odb $(ECO1_DIR)/scan_chains.txt: private THREADS = $(ECO1_CHANGE_THREADS)
 
 eco1-change: $(ECO1_DIR)/routed.odb
 $(ECO1_DIR)/routed.odb $(ECO1_DIR)/scan_chains.txt &: $(ECO1_DIR)/stamps/change.sum

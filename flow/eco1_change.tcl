@@ -2,8 +2,8 @@
 # The new flops and gates are joined to existing nets found from the registers that they sit
 # beside, placed next to their loads with every start cell locked, and only the nets that they
 # touch are routed again.
-# Every untouched wire is kept as it was. ECO1_HOLD=0 selects run R18's method, in which the
-# router may move untouched wires next to the new cells and rewrites the clock nets.
+# Every untouched wire is kept as it was (run R20). ECO1_HOLD=0 selects run R18's method, in which
+# the router may move untouched wires next to the new cells and rewrites the clock nets.
 set corners {slow fast}
 source flow/read_kit.tcl
 read_db $::env(START)
@@ -134,9 +134,7 @@ puts "eco1: $fill_removed fill and decap cells removed"
 set_global_routing_layer_adjustment M2 0.55
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.15
-if {!$keep_wires} {
-  global_route -start_incremental -allow_congestion
-}
+global_route -start_incremental -allow_congestion
 
 # Nets of the register file
 # parity_inject is the CTRL bit whose next state (reset 0, load on a CTRL write) the new bits
@@ -446,29 +444,11 @@ if {$keep_wires} {
   # alone. In R19's second trial every access point of the QN pin of copy 3's flop lay under an
   # untouched M2 wire, and the router left a short there with no marker in its report. So each
   # signal pin of a new cell needs one access point whose via is clear of the start wires.
-  # The access points of one pin follow each other in the block's list, so the run of the
-  # preferred point's master pin is taken, with points off the pin or off the via's tracks left
-  # out.
   set access_vias [dict create]
   foreach via [[ord::get_db_tech] getVias] {
     if {[$via isDefault]} {
       dict set access_vias [[$via getBottomLayer] getName] $via
     }
-  }
-  set via_tracks [dict create]
-  foreach {pin_layer track_layer} {M1 M2 M2 M3} {
-    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $track_layer]]
-    set tracks [dict create]
-    foreach coordinate [expr {$pin_layer eq "M1" ? [$grid getGridY] : [$grid getGridX]}] {
-      dict set tracks $coordinate 1
-    }
-    dict set via_tracks $pin_layer $tracks
-  }
-  # An access point is kept relative to the origin of the placed cell, in its orientation
-  proc point_at {inst point} {
-    lassign [$inst getLocation] origin_x origin_y
-    lassign [$point getPoint] x y
-    return [list [expr {$x + $origin_x}] [expr {$y + $origin_y}]]
   }
   proc blocked_pins {inst} {
     set blocked {}
@@ -478,37 +458,13 @@ if {$keep_wires} {
         continue
       }
       set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
-      set preferred [lindex [$iterm getPrefAccessPoints] 0]
-      if {$preferred eq ""} {
-        error "eco1: $pin_name has no access point"
+      if {![dict exists $::access_candidates $pin_name]} {
+        error "eco1: no access points read for $pin_name"
       }
-      set mpin [$preferred getMPin]
-      set run [list $preferred]
-      foreach step {-1 1} {
-        for {set id [expr {[$preferred getId] + $step}]} {[dict exists $::access_points $id]} {incr id $step} {
-          set point [dict get $::access_points $id]
-          if {[$point getMPin] ne $mpin} {
-            break
-          }
-          lappend run $point
-        }
-      }
-      set box [$iterm getBBox]
-      lassign [point_at $inst $preferred] x y
-      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
-        error "eco1: the preferred access point of $pin_name lies off the pin"
-      }
-      set candidates 0
+      set candidates [dict get $::access_candidates $pin_name]
       set clear 0
-      foreach point $run {
-        lassign [point_at $inst $point] x y
-        set layer [[$point getLayer] getName]
-        set track [expr {$layer eq "M1" ? $y : $x}]
-        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]
-            || ![dict exists $::via_tracks $layer] || ![dict exists $::via_tracks $layer $track]} {
-          continue
-        }
-        incr candidates
+      foreach candidate $candidates {
+        lassign $candidate layer x y
         set hits {}
         foreach rect [via_rects [dict get $::access_vias $layer] $x $y] {
           lappend hits {*}[rect_conflicts $rect]
@@ -519,18 +475,32 @@ if {$keep_wires} {
         }
       }
       if {!$clear} {
-        lappend blocked "$pin_name ($candidates access points)"
+        lappend blocked "$pin_name ([llength $candidates] access points)"
       }
     }
     return $blocked
   }
+  set access_cells [open $eco_out/reports/eco1_access_cells.txt w]
+  foreach inst $added {
+    puts $access_cells [$inst getName]
+  }
+  close $access_cells
   set blockages {}
   for {set round 1} {1} {incr round} {
-    pin_access
-    set access_points [dict create]
-    foreach point [$block getAccessPoints] {
-      dict set access_points [$point getId] $point
+    # Pin access runs in a session of its own. In this one it marks every net as changed for the
+    # incremental global route, whose end then took every wire off (run R20's first trial).
+    write_db $eco_out/access.odb
+    set ::env(ACCESS_DB) $eco_out/access.odb
+    set ::env(ACCESS_CELLS) $eco_out/reports/eco1_access_cells.txt
+    set ::env(ACCESS_OUT) $eco_out/reports/eco1_access_points.txt
+    exec openroad -exit -no_init -threads $::env(THREADS) flow/eco1_access.tcl >> $eco_out/logs/access.log 2>@1
+    set access_candidates [dict create]
+    set access_file [open $eco_out/reports/eco1_access_points.txt]
+    while {[gets $access_file line] >= 0} {
+      set fields [split $line \t]
+      dict set access_candidates [lindex $fields 0] [lrange $fields 1 end]
     }
+    close $access_file
     set moving {}
     foreach inst $added {
       set found [cell_conflicts $inst]
@@ -568,6 +538,7 @@ if {$keep_wires} {
     }
   }
   puts "eco1: new cells clear of the start wires after [expr {$round - 1}] rounds of moves"
+  file delete $eco_out/access.odb
   foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage
   }
@@ -703,14 +674,7 @@ close $touched_file
 # Guides for the touched nets from the incremental global route, which takes every other net's
 # route from its wires. A full global route here gave every net new guides, and the router
 # then reopened untouched clock nets across the die (762 markers after its first iteration).
-# With the wires held the router cannot reopen them, and the global route is a full one,
-# because pin access in the placement rounds marks every net as changed for the incremental
-# global route, which then took every net's wire off.
-if {$keep_wires} {
-  global_route -allow_congestion -congestion_report_file $eco_out/reports/congestion_eco1.rpt
-} else {
-  global_route -end_incremental -congestion_report_file $eco_out/reports/congestion_eco1.rpt
-}
+global_route -end_incremental -congestion_report_file $eco_out/reports/congestion_eco1.rpt
 set unrouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
