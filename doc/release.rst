@@ -16,9 +16,11 @@ model, case files, bench and specification), which ``make`` applies to a copy un
 ``build/eco1/src``, and ``flow/eco1_change.tcl`` on release 1.0's final database. The
 RTL, bench and flow scripts of release 1.0 are unchanged, and ``make`` still rebuilds
 its databases. The ECO adds four scan flops and 27 gates, keeps every other cell in
-place and routes the 63 nets that they touch. The router also moves 11 wires next to the
-new cells and writes 230 clock nets back without their non-default rule, so the goal on
-rerouted nets is not met yet (run R19). ``signoff/lopper_lsu_eco1.toml`` signs it off
+place and routes the 63 nets that they touch, with every other wire held as it was. The
+new cells are placed where the router can reach each of their pins without crossing a
+start wire. A trial of this method met the goal on rerouted nets (run R20), but release 1.1
+has not yet been built and signed off from a clean checkout with it, and is not
+released. ``signoff/lopper_lsu_eco1.toml`` signs it off
 with the same locked limits, a ``[frozen]`` table on release 1.0's final database, and
 goals on the cells added, removed and moved and the nets rerouted.
 

@@ -26,9 +26,17 @@ in a fresh clone of commit 0e1079a with an empty build folder, one call of 2 h 3
 built release 1.0's database, byte for byte as in R18, then the ECO on it, also byte for byte
 as in R18, and it ran the sign-off command on signoff/lopper_lsu_eco1.toml and the project's
 own checks on the ECO's final database. The sign-off gave **SIGNOFF OPEN**. 28 checks passed,
-and only the goal `nets_rerouted` (304 against 63), which stands in signoff/pending, is open.
-So release 1.1 is not signed off. The own checks passed. Slack, power and IR drop rest on the
-typical-only SRAM view, so they are estimates.
+and only the goal `nets_rerouted` (304 against 63) was open. So release 1.1 is not signed off.
+The own checks passed. Slack, power and IR drop rest on the typical-only SRAM view, so they
+are estimates.
+
+Run R20 (runs/r20_access_point_eco.rst) made the ECO method that keeps every untouched wire
+the default. Its trial T6 ran the change stage of this method in the project folder on R18's
+rebuild of release 1.0, and a whole sign-off run on a copy of the ECO's configuration that
+names the trial's files. That run read 63 nets rerouted, and every check but the record
+passed (the record failed only because the copy's name has no rows in runs/signoff.csv). The
+ECO row of the table gives both figures. `make signoff` of the new method from a clean
+checkout has not run yet.
 
 | Target (specification) | Limit | Measured (R19, release 1.1) | Status |
 |---|---|---|---|
@@ -49,7 +57,7 @@ typical-only SRAM view, so they are estimates.
 | Size | about 50,000 placed cells | 71,112 placed, 62,594 at synthesis | over; the plan's estimate is corrected from the measured counts (doc/plan.rst, Core size) |
 | Bench, coverage, mutants, netlist bench | sign-off bars | bench 16 of 16 items (twelve runs); coverage 100% of lines and 99.5% of branches; mutants 29 of 30 and 19 of 20 caught; gatesim 24 of 24 on the final netlist | met |
 | Equivalence | patched synthesis and final netlist against the patched RTL | equiv 6 of 6; rtl 6 of 6 | met |
-| ECO (release 1.1) | no start cell moved or removed; goals derived in the plan | frozen: pins, outline and placement unchanged; 31 cells added, 0 removed, 0 moved; 304 nets rerouted against 63 | not met: nets rerouted |
+| ECO (release 1.1) | no start cell moved or removed; goals derived in the plan | frozen: pins, outline and placement unchanged; 31 cells added, 0 removed, 0 moved; 304 nets rerouted against 63 (R19); 63 rerouted, with setup +2.0 ps and hold +0.4 ps as above, in R20's trial T6 | not met in R19; met in R20's trial, not yet from a clean checkout |
 | Scan chains | eight chains, 0 to 6 on clk and within one flop, 7 on reg_clk | 1,049 to 1,050 flops on chains 0 to 6, 79 on chain 7 | met |
 | Scan shift (own simulation) | every chain shifts a pattern through | 8 of 8 chains pass on the ECO's final netlist | met |
 | Four-state reset (Icarus) | no control output unknown after reset | 12 of 12 checks pass on the ECO's final netlist | met |
@@ -57,11 +65,11 @@ typical-only SRAM view, so they are estimates.
 
 ## State
 
-The last whole sign-off run is that of release 1.1 in run R19 (above), from a clean checkout.
+The last whole sign-off run from a clean checkout is that of release 1.1 in run R19 (above).
 runs/signoff.csv holds its figures under `lopper_lsu_eco1`, which equal R18's, and release
-1.0's under `lopper_lsu` (run R17). RTL freeze
-is declared at commit 7a6d045 (doc/plan.rst, RTL freeze), and release 1.1's only RTL change
-is the patch in eco/. signoff/pending holds one row, the ECO's rerouted nets.
+1.0's under `lopper_lsu` (run R17). RTL freeze is declared at commit 7a6d045 (doc/plan.rst,
+RTL freeze), and release 1.1's only RTL change is the patch in eco/. signoff/pending is
+empty, because the ECO's method is now the one that met the rerouted-net goal in R20's trial.
 
 Closed:
 
@@ -98,20 +106,18 @@ Closed:
 
 Open (details in the run records):
 
-* Release 1.1 is not signed off, and not tagged. The goal `nets_rerouted` reads 304 against
-  the 63 nets that the change touches, and it stands in signoff/pending. The default ECO
-  holds the clock nets' non-default rules off for the router. The router then writes the
-  230 untouched clock nets back as taper segments, and it moves 11 neighbours of the new
-  cells. Run R19 built a trial mode, `ECO1_HOLD=1`, that keeps every untouched wire byte
-  for byte: the router takes each such net as fixed wiring, and the new cells are placed
-  clear of the start wires. It routed exactly the 63 nets (frozen check passed), but its
-  layout held one short. The short is at the `QN` pin of copy 3's new flop: the router's
-  preferred access point for that pin lies on a track under an untouched M2 wire, and the
-  pin's other strip lies under another. So that mode is not the default. The next step is a
-  repair stage on the routed database, which would move the cell behind a short and route
-  its nets again with everything else held (runs/r19_held_wire_eco.rst).
-* The release run of 1.1 has not run, because a run with an open item cannot pass it. The
-  views of 1.1 were built and checked on R18's ECO database, which R19 rebuilt byte for byte
+* Release 1.1 is not signed off, and not tagged. `make signoff` from a clean checkout of the
+  new ECO method, then the release run (`signoff run signoff/lopper_lsu_eco1.toml --release`)
+  on its database and the tag, are the next work. The method holds every untouched net as
+  fixed wiring for the router and places the new cells where no pin touches a start wire and
+  every signal pin has one of the router's access points clear of them. In R20's trial it
+  routed exactly the 63 touched nets to zero markers, with no short, and every check of the
+  trial's sign-off passed but the record (above). R19's short came from a flop pin whose access points all
+  lay under untouched M2 wires. The stage now also stops on any short between touched and
+  untouched wires, which the router's own report had missed. The change stage takes about 32
+  min with a peak of 41.9 GB on 15 threads, against 12 min for R18's method
+  (`ECO1_HOLD=0`), which R19's clean-checkout run used.
+* The views of 1.1 were built and checked on R18's ECO database, which R19 rebuilt byte for byte
   (`make views views-check VIEWS_BUILD=build/eco1`: no model arc optimistic, the eight
   stand-alone slacks equal to final-timing, the LVS netlist's 209,196 instances equal to the
   database's; runs/reports/r18_eco1_views_check.txt).
@@ -159,7 +165,7 @@ as signed off.
 | `make synth` / `make global-place` / `make place` | Synthesis; floorplan, power grid, scan swap, global placement, chain stitching and legalisation; design and timing repair (build/lopper_lsu/) |
 | `make cts` / `make hold` / `make global-route` / `make route` / `make eco` / `make finish` / `make gds` | Clock tree with setup repair, hold repair at SS and FF, global routing with setup and hold repair, detailed routing to convergence, its first session stopped after iteration `DRT_CHUNK` (default 7) and continued in a new one (`DRT_PASSES=N` bounds it for trials), flavour swaps for setup, slew and hold on the extracted wires, then on clock buffers for the paths that still fail, which keep every wire (`ECO_SCOPE=full` repairs with sizing and buffers and routes the changed nets again); routing, extraction, the ECO and finish run on `ROUTE_THREADS` (default 15), the other stages on `THREADS` (default 8), fill and final views (database, DEF, netlist, SPEF) with `make final-timing` at SS and FF in both modes, GDS |
 | `make ir-estimate` / `make route-markers` / `make synth-units` | Static IR drop of the placed database (an estimate with default activity), the router's markers classed by what they touch with a map, synthesis with the units kept for the cell counts by unit |
-| `make signoff` | Release 1.1 from the committed files: release 1.0's database, the ECO on it (`make eco1-gds`: patched sources, patched synthesis for equivalence, the change, flavour swaps, finish, GDS in build/eco1/), then the sign-off run on signoff/lopper_lsu_eco1.toml and the project's own scripts on the ECO's final database; `ECO1_HOLD=1` selects the change stage's trial mode that keeps every untouched wire (run R19, not signed off) |
+| `make signoff` | Release 1.1 from the committed files: release 1.0's database, the ECO on it (`make eco1-gds`: patched sources, patched synthesis for equivalence, the change, flavour swaps, finish, GDS in build/eco1/), then the sign-off run on signoff/lopper_lsu_eco1.toml and the project's own scripts on the ECO's final database; the change stage keeps every untouched wire, and `ECO1_HOLD=0` selects run R18's method, in which the router may move them |
 | `make signoff-1.0` | Release 1.0 alone: its sign-off run on signoff/lopper_lsu.toml and the own scripts on its final database |
 | `signoff run signoff/lopper_lsu.toml --release -j 12 --out build/signoff/release` | The release run on the final database that `make signoff` built: every check, with nothing allowed to stay open, and the run's figures compared with runs/signoff.csv |
 | `make views` / `make views-check` | Hand-off views in build/lopper_lsu/views/ (`VIEWS_BUILD=build/eco1` for release 1.1): the abstract LEF with the core's M7 tracks free, SPEF at SS (max RC) and FF (min RC), Liberty models at SS and FF in func and shift with the derates folded in and an early model of each, a stand-alone SDC of each corner and mode, the GDS, the timing netlist and the LVS netlist; then the models against flat timing, the SDC in a fresh session against final-timing, and the LVS netlist against the database |
