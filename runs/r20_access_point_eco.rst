@@ -104,6 +104,19 @@ The trial's databases were not touched (its routed database equals a copy taken 
 its change log was overwritten, so T6's figures above come from the lines that the stage
 printed during the run.
 
+R18's method and the views
+--------------------------
+
+R18's method (``ECO1_HOLD=0``) ran once more at commit 451773b, on 15 threads beside the
+views below: 14 min 30 s, peak 32.8 GB, router markers down to 0. Its routed database has the
+same SHA-256 as R18's and R19's (646d1486...), so the new checks leave that path as it was.
+
+``make views views-check VIEWS_BUILD=build/eco1_trial`` built and checked the hand-off views of
+T6's final database in 32 min (runs/reports/r20_trial_views_check.txt). No model arc is
+optimistic against flat timing by more than 1 ps in any of the four corner and mode pairs.
+The stand-alone SDC gave the same worst setup and hold as final-timing in all eight checks,
+and the LVS netlist holds the database's 209,203 instances with the supply nets.
+
 Checks seen to fail
 -------------------
 
@@ -137,7 +150,3 @@ Not run
 * ``make signoff`` from a clean checkout of commit 451773b, the release run and the tag. After
   the trials there was no time left for a run of about 3 h (R19's 2 h 39 min plus the slower
   change stage).
-* R18's method (``ECO1_HOLD=0``) after this change. Its path only gained the two read-only
-  checks before detailed routing, which passed on it in a placement-only run (63 nets without
-  wires, 63 with guides).
-* The views of release 1.1 on T6's database.

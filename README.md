@@ -120,7 +120,9 @@ Open (details in the run records):
 * The views of 1.1 were built and checked on R18's ECO database, which R19 rebuilt byte for byte
   (`make views views-check VIEWS_BUILD=build/eco1`: no model arc optimistic, the eight
   stand-alone slacks equal to final-timing, the LVS netlist's 209,196 instances equal to the
-  database's; runs/reports/r18_eco1_views_check.txt).
+  database's; runs/reports/r18_eco1_views_check.txt), and on the database of R20's trial T6
+  with the same results (209,203 instances; runs/reports/r20_trial_views_check.txt). They
+  have to be built again on the database of the clean-checkout run.
 * The router takes about half of release 1.0's build. Its first iteration leaves 24,607
   markers, most of them M2 end-of-line keep-outs inside the complex AND-OR and OR-AND cells,
   and M4 markers along four of the 41 power strap columns (R17 record).
