@@ -25,7 +25,17 @@ include flow/flow.mk
 -include flow/eco1.mk
 
 SIGNOFF_CONFIG := signoff/lopper_lsu.toml
-PNR_ENV = KIT_DIR=$(KIT_DIR) OUT=$(BUILD_DIR) NETLIST=$(BUILD_DIR)/synth.v SDC=$(SDC_FILES) \
+
+# Release 1.0's layout stages read its functional SDC as released, without the SRAM pin-check
+# derate that every timing after them reads, so that make rebuilds release 1.0's databases
+FROZEN_SDC := $(BUILD_DIR)/frozen.sdc
+$(FROZEN_SDC): $(SDC_FILES)
+	@mkdir -p $(BUILD_DIR)
+	sed '/pin checks/,/^$$/d' $< > $@.new
+	@test $$(( $$(wc -l < $<) - $$(wc -l < $@.new) )) -eq 5 \
+	  || { echo "frozen SDC: no five-line pin-check block in $<"; rm $@.new; exit 1; }
+	mv $@.new $@
+PNR_ENV = KIT_DIR=$(KIT_DIR) OUT=$(BUILD_DIR) NETLIST=$(BUILD_DIR)/synth.v SDC=$(FROZEN_SDC) \
   PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DRT_PASSES=$(DRT_PASSES) DRT_CHUNK=$(DRT_CHUNK) ECO_SCOPE=$(ECO_SCOPE)
 
 # Elapsed time and peak memory of every stage, appended to one file a build
@@ -43,29 +53,29 @@ endef
   early signoff signoff-1.0 signoff-run bench picture ci-eco1 FORCE
 all: place
 
-$(BUILD_DIR)/stamps/floorplan.sum: $(BUILD_DIR)/synth.v $(SDC_FILES) flow/floorplan.tcl flow/grid.tcl flow/read_kit.tcl FORCE
+$(BUILD_DIR)/stamps/floorplan.sum: $(BUILD_DIR)/synth.v $(FROZEN_SDC) flow/floorplan.tcl flow/grid.tcl flow/read_kit.tcl FORCE
 	$(content_stamp)
 $(BUILD_DIR)/stamps/pdn.sum: $(BUILD_DIR)/floorplan.odb flow/pdn.tcl flow/grid.tcl FORCE
 	$(content_stamp)
-$(BUILD_DIR)/stamps/global_place.sum: $(BUILD_DIR)/pdn.odb flow/global_place.tcl flow/scan_replace.tcl flow/scan_stitch.tcl flow/layer_rc.tcl $(SDC_FILES) FORCE
+$(BUILD_DIR)/stamps/global_place.sum: $(BUILD_DIR)/pdn.odb flow/global_place.tcl flow/scan_replace.tcl flow/scan_stitch.tcl flow/layer_rc.tcl $(FROZEN_SDC) FORCE
 	$(content_stamp)
-$(BUILD_DIR)/stamps/place.sum: $(BUILD_DIR)/global_place.odb flow/place.tcl flow/layer_rc.tcl $(SDC_FILES) FORCE
+$(BUILD_DIR)/stamps/place.sum: $(BUILD_DIR)/global_place.odb flow/place.tcl flow/layer_rc.tcl $(FROZEN_SDC) FORCE
 	$(content_stamp)
-$(BUILD_DIR)/stamps/cts.sum: $(BUILD_DIR)/placed.odb flow/cts.tcl flow/read_kit.tcl flow/layer_rc.tcl $(SDC_FILES) FORCE
+$(BUILD_DIR)/stamps/cts.sum: $(BUILD_DIR)/placed.odb flow/cts.tcl flow/read_kit.tcl flow/layer_rc.tcl $(FROZEN_SDC) FORCE
 	$(content_stamp)
-$(BUILD_DIR)/stamps/hold.sum: $(BUILD_DIR)/cts.odb flow/hold.tcl flow/read_kit.tcl flow/layer_rc.tcl $(SDC_FILES) FORCE
+$(BUILD_DIR)/stamps/hold.sum: $(BUILD_DIR)/cts.odb flow/hold.tcl flow/read_kit.tcl flow/layer_rc.tcl $(FROZEN_SDC) FORCE
 	$(content_stamp)
-$(BUILD_DIR)/stamps/global_route.sum: $(BUILD_DIR)/hold.odb flow/global_route.tcl flow/read_kit.tcl flow/layer_rc.tcl $(SDC_FILES) FORCE
+$(BUILD_DIR)/stamps/global_route.sum: $(BUILD_DIR)/hold.odb flow/global_route.tcl flow/read_kit.tcl flow/layer_rc.tcl $(FROZEN_SDC) FORCE
 	$(content_stamp)
 $(BUILD_DIR)/stamps/route.sum: $(BUILD_DIR)/global_route_repaired.odb flow/route.tcl flow/read_kit.tcl FORCE
 	@mkdir -p $(BUILD_DIR)/stamps
 	@{ sha256sum $(filter-out FORCE,$^); echo "DRT_PASSES=$(DRT_PASSES) DRT_CHUNK=$(DRT_CHUNK)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(BUILD_DIR)/stamps/eco.sum: $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.spef flow/eco.tcl flow/eco_swap.tcl flow/read_kit.tcl flow/layer_rc.tcl $(SDC_FILES) FORCE
+$(BUILD_DIR)/stamps/eco.sum: $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.spef flow/eco.tcl flow/eco_swap.tcl flow/read_kit.tcl flow/layer_rc.tcl $(FROZEN_SDC) FORCE
 	@mkdir -p $(BUILD_DIR)/stamps
 	@{ sha256sum $(filter-out FORCE,$^); echo "DRT_PASSES=$(DRT_PASSES) ECO_SCOPE=$(ECO_SCOPE)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(BUILD_DIR)/stamps/finish.sum: $(BUILD_DIR)/eco.odb flow/finish.tcl flow/read_kit.tcl $(SDC_FILES) FORCE
+$(BUILD_DIR)/stamps/finish.sum: $(BUILD_DIR)/eco.odb flow/finish.tcl flow/read_kit.tcl $(FROZEN_SDC) FORCE
 	$(content_stamp)
 $(BUILD_DIR)/stamps/gds.sum: $(BUILD_DIR)/final.def flow/gds.sh FORCE
 	$(content_stamp)

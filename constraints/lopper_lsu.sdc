@@ -28,6 +28,11 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 
+# The same 10% on the SRAM's own pin checks. A hold check takes the early factor, so it is
+# above 1 there.
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_256x32]
+
 # Port budgets count from the mean clock arrival at the registers
 set core_edge [at_mean_arrival clk]
 set port_edge [at_mean_arrival reg_clk]
