@@ -99,6 +99,10 @@ The register port's handshake assumes a ``reg_clk`` period between about 3 and
 or ``reg_clk`` faster, must keep the ratio inside this range. In shift mode
 both clocks run at 10 ns, and register traffic is not supported there.
 
+``reg_clk`` may stop between and within transfers, and a transfer completes
+when it runs again. It must run from the assertion of ``rst_n`` until E+64,
+where E is the first rising edge of ``clk`` at which ``rst_n`` is high.
+
 Each clock has its own tree inside the block, so the chip sees a long
 insertion delay from each clock pin. The figures are from the clock report of
 run R16 on the final database with its extracted wires, at SS. They will
@@ -135,8 +139,9 @@ that the interface specification lists (section "Register port cases").
 
 Every flop outside the synchronisers has a synchronous reset, because the
 kit's scan flops have no asynchronous one. Each clock must therefore run while
-its reset is asserted. The outputs reach their reset values at the first
-rising edge after the reset asserts. The constraints bound each reset port to
+its reset is asserted. Outputs reach their reset values by the second rising
+edge of their clock after the reset asserts. At the first they may still carry
+a live value. The constraints bound each reset port to
 its synchroniser by one ``clk`` period and check no removal or hold on it.
 
 After ``rst_n`` is released the core needs a short start.
@@ -438,12 +443,12 @@ because ``write_timing_model`` writes the latest path into the one table.
 
 After the fold no arc is optimistic. The most pessimistic arcs in run R18 are:
 
-===========  =====  =====  ===============  ===============  =========================  =========================
-Corner/mode  Setup  Hold   Clock to output  Early, at pin    Late, 10 fF                Early, 10 fF
-===========  =====  =====  ===============  ===============  =========================  =========================
+===========  =====  =====  ===============  ===============  ===========================  =========================
+Corner/mode  Setup  Hold   Clock to output  Early, at pin    Late, 10 fF                  Early, 10 fF
+===========  =====  =====  ===============  ===============  ===========================  =========================
 SS           +0.0   +0.0   +0.1             +2.4             +23.6 (``iss_ld_valid[0]``)  +32.5 (``scan_out[1]``)
 FF           +0.0   +0.0   +0.1             +1.0             +11.2 (``iss_ld_valid[0]``)  +13.7 (``scan_out[1]``)
-===========  =====  =====  ===============  ===============  =========================  =========================
+===========  =====  =====  ===============  ===============  ===========================  =========================
 
 The figures are in ps and equal in both modes. Setup and hold meet the flat
 figure exactly, since the fold and the check read the same flat report. The

@@ -51,7 +51,8 @@ Dispatch
      - north
      - clk
      - cycle t
-     - Slot k carries a memory op. Slot 0 is the oldest in program order.
+     - Slot k carries a memory op. Any slot may be empty. The ops present are
+       in program order from the lowest slot.
    * - ``disp_store``
      - 4
      - in
@@ -186,7 +187,7 @@ Wakeup
      - cycle w, consumers pickable in w+2
      - Tag of lane i at ``[8i+7:8i]``. Every queue source with this tag
        becomes ready, including those of ops on the dispatch port in cycles
-       w and w+1.
+       w and w+1. Two lanes may carry the same tag.
 
 Issue grants
 ~~~~~~~~~~~~
@@ -683,7 +684,9 @@ Where requests meet
        it is at that age or older. From f+2 on no flush names such a load.
    * - ``ret_flush`` and a prediction in flight
      - The prediction is cancelled. It never sets a wait bit of a later
-       occupant of the same entry.
+       occupant of the same entry. A load on the port in t that a
+       ``ret_flush`` of t+3 removes gets no wait bit and is not counted in
+       ``WAITS_SET``.
    * - Wake in the cycle of dispatch or the cycle before
      - Taken into the source's ready bit as the entry is written.
    * - Store picked in t+4 named by a prediction of a load on the port in t
@@ -814,13 +817,18 @@ a core reset and the handling of a withdrawn request are sized for this range.
 Register traffic in shift mode, where both clocks run at 10 ns, is not
 supported.
 
+``reg_clk`` may stop between and within transfers, and a transfer completes
+when it runs again. It must run from the assertion of ``rst_n`` until E+64
+(Core reset alone).
+
 Resets
 ------
 
 Each domain has its own active-low reset, asserted asynchronously and released
-through a two-flop synchroniser. Outputs reach their reset values at the first
-rising edge of their clock after the reset asserts. ``test_mode`` at 1 takes
-the internal resets straight from the ports for scan.
+through a two-flop synchroniser. Outputs reach their reset values by the second
+rising edge of their clock after the reset asserts. At the first they may still
+carry a live value. ``test_mode`` at 1 takes the internal resets straight from
+the ports for scan.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -846,7 +854,7 @@ cycle after the internal reset.
      - In reset. Free counts read 0.
    * - E+1
      - Out of reset. Inputs of this cycle are captured normally, and the free
-       counts still read 0. The sweep starts in E+1 or E+2.
+       counts still read 0. The sweep starts in E+1.
    * - E+2
      - ``disp_iq_free`` reads 32 and ``disp_lq_free`` reads ``LQ_DEPTH``.
        Under the dispatch rule the first ops may be sent in E+3. The first
@@ -854,7 +862,7 @@ cycle after the internal reset.
    * - E+1 to E+63
      - The core serves no register request. A request waiting at the port is
        served from E+64 on.
-   * - E+257 on
+   * - E+256 on
      - Loads on the port are looked up normally. Earlier ones count as lost
        to the sweep, and training requests before the end of the sweep are
        dropped.

@@ -624,8 +624,11 @@ Run                      Checks
 =======================  ==========================================================
 ``+test=workload``       Sustained traffic with the free-count dispatch model and
                          its overflow assertion, earliest legal retirement and
-                         flush answering. It measures throughput and gives the
-                         activity for power.
+                         flush answering. It measures throughput with two loads
+                         and two stores a cycle and gives the activity for power.
+                         A load's entry is out of the dispatcher's reach for at
+                         least 11 cycles, so at ``LQ_DEPTH`` 32 the load queue
+                         sustains at most 2.9 loads a cycle.
 ``+test=predict``        Training, table readback against the reference model
                          entry for entry, prediction latency
 ``+test=violations``     Two stores in a cycle, two stores hitting one load, a

@@ -53,7 +53,7 @@ checkout has not run yet.
 | Routing and LVS | clean, no opens or shorts | router at 0 markers, routing, parasitics and LVS pass | met |
 | Slew and clock slew | Liberty and sign-off limits | electrical passes; clock slew 50.9 ps at TT against 60 ps | met |
 | Prediction latency | at most 5 cycles | 5 cycles (bench FIGURE prediction_latency) | met |
-| Throughput | 4 dispatched, 5 issued, 2 searches a cycle | 4.0, peak 5, 2.0 (bench workload run) | met |
+| Throughput | 4 dispatched, 5 issued, 2 searches a cycle | 4.0 (two loads and two stores a cycle, each retired as early as the rules allow), peak 5, 2.0 (bench workload run). At LQ_DEPTH 32 the load queue sustains at most 2.9 loads a cycle | met |
 | Size | about 50,000 placed cells | 71,112 placed, 62,594 at synthesis | over; the plan's estimate is corrected from the measured counts (doc/plan.rst, Core size) |
 | Bench, coverage, mutants, netlist bench | sign-off bars | bench 16 of 16 items (twelve runs); coverage 100% of lines and 99.5% of branches; mutants 29 of 30 and 19 of 20 caught; gatesim 24 of 24 on the final netlist | met |
 | Equivalence | patched synthesis and final netlist against the patched RTL | equiv 6 of 6; rtl 6 of 6 | met |
