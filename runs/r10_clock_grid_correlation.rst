@@ -1,5 +1,5 @@
 R10: timing correlation, clock tree from the sinks, grid on the track grid
-=========================================================================
+==========================================================================
 
 R10 takes the frozen RTL of commit 7a6d045 through the flow with the changes that R09's
 reports called for. It ran stage by stage in a second checkout: synthesis to global routing

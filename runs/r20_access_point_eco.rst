@@ -1,6 +1,5 @@
-R20: new cells placed where the router can reach every pin, and the wire-keeping ECO made the
-default =======================================================================================
-=============
+R20: new cells placed where the router can reach every pin, and the wire-keeping ECO made the default
+=====================================================================================================
 
 R20 is the fourth attempt at the ECO's goal on rerouted nets, after R18 (clock rules held off),
 R18's trial (rules at default spacing) and R19 (held wires, one short). It ran in the project
