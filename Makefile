@@ -126,7 +126,8 @@ global-route: $(BUILD_DIR)/global_route_repaired.odb
 $(BUILD_DIR)/global_route_repaired.odb: $(BUILD_DIR)/stamps/global_route.sum
 	$(call openroad_stage,global_route)
 
-$(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.spef $(BUILD_DIR)/eco.odb $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: private THREADS = $(ROUTE_THREADS)
+$(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.spef $(BUILD_DIR)/eco.odb $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v \
+  $(BUILD_DIR)/final.spef: private THREADS = $(ROUTE_THREADS)
 
 # The router's second session, when its first stopped at DRT_CHUNK with markers left
 route: $(BUILD_DIR)/routed.odb
@@ -149,7 +150,7 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/stamps/eco.sum
 	$(call openroad_stage,eco)
 
 finish: $(BUILD_DIR)/final.odb
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/stamps/finish.sum
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: $(BUILD_DIR)/stamps/finish.sum
 	$(call openroad_stage,finish)
 	$(MAKE) final-timing
 

@@ -316,7 +316,9 @@ Clock          func     shift    Sinks
 The modes are ``func`` and ``shift``. In shift both clocks run at 10 ns,
 ``scan_en`` and ``test_mode`` are 1, and every port is held to 40% of the
 period. Setup uncertainty is 40 ps and hold uncertainty 8 ps, with 5% OCV and
-a 10% derate on the typical-only SRAM timing view. Hold is also checked at FF.
+a 10% derate on the typical-only SRAM timing view. The 10% applies to the
+macro's clock to output and to its own setup and hold checks alike, so the
+50 ps checks on its input pins are timed at 55 ps. Hold is also checked at FF.
 The paths between the two clocks go only through the synchronisers and the
 qualified hold registers, and they are bounded at one ``clk`` period.
 

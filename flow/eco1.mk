@@ -25,8 +25,11 @@ $(ECO1_DIR)/stamps/synth.sum: $(ECO1_DIR)/src.done flow/synth.tcl FORCE
 	@mkdir -p $(ECO1_DIR)/stamps
 	@{ sha256sum $(filter-out FORCE,$^); cd $(ECO1_SRC) && sha256sum rtl/*; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(ECO1_DIR)/stamps/change.sum: $(BUILD_DIR)/final.odb $(BUILD_DIR)/scan_chains.txt flow/eco1_change.tcl flow/eco1_access.tcl \
-  flow/read_kit.tcl flow/layer_rc.tcl $(SDC_FILES) FORCE
+$(ECO1_DIR)/stamps/hold_pins.sum: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/eco1_hold_pins.tcl flow/read_kit.tcl \
+  $(SDC_FILES) FORCE
+	$(eco1_stamp)
+$(ECO1_DIR)/stamps/change.sum: $(BUILD_DIR)/final.odb $(BUILD_DIR)/scan_chains.txt $(ECO1_DIR)/hold_pins.txt \
+  flow/eco1_change.tcl flow/eco1_access.tcl flow/read_kit.tcl flow/layer_rc.tcl $(SDC_FILES) FORCE
 	@mkdir -p $(ECO1_DIR)/stamps
 	@{ sha256sum $(filter-out FORCE,$^); echo "ECO1_HOLD=$(ECO1_HOLD)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -57,6 +60,14 @@ $(ECO1_DIR)/synth.v: $(ECO1_DIR)/stamps/synth.sum $(BUILD_DIR)/setup.done
 	  || { grep -E '^ERROR|error:' $(ECO1_DIR)/logs/synth.log; exit 1; }
 	grep -A3 'Chip area' $(ECO1_DIR)/reports/synth_stat.txt
 
+# SRAM pins that take a hold buffer in the change
+$(ECO1_DIR)/hold_pins.txt: $(ECO1_DIR)/stamps/hold_pins.sum
+	mkdir -p $(ECO1_DIR)/logs
+	KIT_DIR=$(KIT_DIR) START=$(BUILD_DIR)/final.odb START_SPEF=$(BUILD_DIR)/final.spef SDC=$(SDC_FILES) HOLD_PINS=$@ \
+	  openroad -exit -no_init -threads 4 flow/eco1_hold_pins.tcl > $(ECO1_DIR)/logs/hold_pins.log 2>&1 \
+	  || { tail -n 20 $(ECO1_DIR)/logs/hold_pins.log; exit 1; }
+	grep '^eco1_hold_pins:' $(ECO1_DIR)/logs/hold_pins.log
+
 # The change on release 1.0's final database, routed
 $(ECO1_DIR)/routed.odb $(ECO1_DIR)/routed.spef $(ECO1_DIR)/eco.odb $(ECO1_DIR)/final.odb $(ECO1_DIR)/final.def \
   $(ECO1_DIR)/final.v: private THREADS = $(ROUTE_THREADS)
@@ -64,7 +75,8 @@ $(ECO1_DIR)/routed.odb $(ECO1_DIR)/routed.spef $(ECO1_DIR)/eco.odb $(ECO1_DIR)/f
 eco1-change: $(ECO1_DIR)/routed.odb
 $(ECO1_DIR)/routed.odb $(ECO1_DIR)/scan_chains.txt &: $(ECO1_DIR)/stamps/change.sum
 	mkdir -p $(ECO1_DIR)/logs $(ECO1_DIR)/reports
-	$(ECO1_ENV) START=$(BUILD_DIR)/final.odb CHAINS=$(BUILD_DIR)/scan_chains.txt $(call eco1_timer,change) \
+	$(ECO1_ENV) START=$(BUILD_DIR)/final.odb CHAINS=$(BUILD_DIR)/scan_chains.txt HOLD_PINS=$(ECO1_DIR)/hold_pins.txt \
+	  $(call eco1_timer,change) \
 	  openroad -exit -no_init -threads $(THREADS) flow/eco1_change.tcl > $(ECO1_DIR)/logs/change.log 2>&1 \
 	  || { tail -n 30 $(ECO1_DIR)/logs/change.log; exit 1; }
 	grep -E '^eco1:' $(ECO1_DIR)/logs/change.log | grep -v ' at .* um$$'

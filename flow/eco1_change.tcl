@@ -255,6 +255,31 @@ for {set copy 0} {$copy < 4} {incr copy} {
 }
 puts "eco1: [llength $added] cells added, flops $flop_master"
 
+# Hold buffers at the SRAM pins that flow/eco1_hold_pins.tcl lists. Each takes the pin off its
+# net and drives it from a BUFx2 placed beside the net's driver.
+set hold_file [open $::env(HOLD_PINS)]
+set hold_lines [split [string trim [read $hold_file]] \n]
+close $hold_file
+set hold_buffers 0
+foreach line $hold_lines {
+  if {[string index $line 0] eq "#"} { continue }
+  set fields [split $line \t]
+  if {[llength $fields] != 4} {
+    error "eco1: unparsed line in $::env(HOLD_PINS): $line"
+  }
+  lassign $fields macro_name pin_name
+  set macro [find_inst $macro_name]
+  set data_net [pin_net $macro $pin_name]
+  lassign [centre [driver $data_net]] bx by
+  set buffer [add_cell BUFx2_ASAP7_75t_R eco1_hold$hold_buffers $bx $by]
+  set buffered [new_net eco1_hold$hold_buffers]
+  join_pin $buffer A $data_net
+  join_pin $buffer Y $buffered
+  join_pin $macro $pin_name $buffered
+  incr hold_buffers
+}
+puts "eco1: $hold_buffers hold buffers at SRAM pins"
+
 # Supplies of the new cells
 global_connect
 
