@@ -97,10 +97,11 @@ keep = ["pins", "outline", "placement"]
 reason = "release 1.1 adds CTRL[7:4] copy_disable to the routed layout of release 1.0"
 
 # The change: four flops with three gates each for their next state, one gate on each copy's
-# read_q, three gates of read-back select and two a bit of read-back
+# read_q, three gates of read-back select and two a bit of read-back; and a hold buffer at each
+# of the five SRAM pins that the guarded pin checks leave under 5 ps of hold
 [[goal]]
 figure = "cells_added"
-max = 31
+max = 36
 
 [[goal]]
 figure = "cells_removed"
@@ -110,7 +111,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The 63 nets that the change joins or creates (the plan derives them)
+# The 63 nets that the change joins or creates, and the two halves of each buffered SRAM pin's
+# net (the plan derives them)
 [[goal]]
 figure = "nets_rerouted"
-max = 63
+max = 73
