@@ -336,15 +336,16 @@ views (``final.v`` and the corner's SPEF) and the kit's Liberty for the corner,
 ``fakeram7_256x32`` among them, and fails on any warning after the libraries
 are read, on any command other than SDC commands and object queries, and on a
 worst slack more than 0.1 ps from that of ``make final-timing`` (both print
-to 0.1 ps). In run R18 all eight figures were equal:
+to 0.1 ps). On release 1.1's final database (run R21) all eight figures were
+equal:
 
 ===========  ===============  ===============
 Corner/mode  Setup (ps)       Hold (ps)
 ===========  ===============  ===============
-SS, func     +2.0             +26.2
-FF, func     +405.5           +0.4
-SS, shift    +826.7           +26.2
-FF, shift    +1052.6          +0.4
+SS, func     +2.0             +26.1
+FF, func     +405.5           +0.8
+SS, shift    +825.4           +26.1
+FF, shift    +1052.1          +0.8
 ===========  ===============  ===============
 
 Timing models
@@ -441,7 +442,8 @@ were the whole difference there, as on run R09. The early clock to output was
 still optimistic without derates, by up to 25.2 ps at SS and 13.8 ps at FF,
 because ``write_timing_model`` writes the latest path into the one table.
 
-After the fold no arc is optimistic. The most pessimistic arcs in run R18 are:
+After the fold no arc is optimistic. The most pessimistic arcs in run R18 are as
+follows, and run R21 gave the same figures:
 
 ===========  =====  =====  ===============  ===============  ===========================  =========================
 Corner/mode  Setup  Hold   Clock to output  Early, at pin    Late, 10 fF                  Early, 10 fF

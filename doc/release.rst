@@ -9,27 +9,41 @@ Release 1.1 adds one register field to release 1.0 as an ECO on its routed layou
 copy, and resets to 0, so that after a core reset the block behaves as release 1.0. The
 interface specification (Registers, Copy disable) gives the rules. Software that wrote
 ones into the reserved bits of ``CTRL`` under release 1.0 now disables copies, so
-reserved bits must be written as 0.
+reserved bits must be written as 0. The release commit is tagged v1.1.
+
+Release 1.1 also times the SRAM's own setup and hold checks with the 10% guard that its
+read delay already had, in both modes, so the 50 ps checks on the macro's input pins are
+timed at 55 ps. Release 1.0's final database misses hold by 4.6 ps at FF under that guard
+at a write-data pin of copy 3's bank 0. The ECO puts a ``BUFx2`` before each of the five
+SRAM pins left under 5 ps of hold, and the worst SRAM pin then has +5.5 ps.
 
 The change is ``eco/copy_disable.patch`` on the sources of release 1.0 (RTL, reference
 model, case files, bench and specification), which ``make`` applies to a copy under
 ``build/eco1/src``, and ``flow/eco1_change.tcl`` on release 1.0's final database. The
-RTL, bench and flow scripts of release 1.0 are unchanged, and ``make`` still rebuilds
-its databases. The ECO adds four scan flops and 27 gates, keeps every other cell in
-place and routes the 63 nets that they touch, with every other wire held as it was. The
-new cells are placed where the router can reach each of their pins without crossing a
-start wire. A trial of this method met the goal on rerouted nets (run R20), but release 1.1
-has not yet been built and signed off from a clean checkout with it, and is not
-released. ``signoff/lopper_lsu_eco1.toml`` signs it off
-with the same locked limits, a ``[frozen]`` table on release 1.0's final database, and
+RTL, bench and flow scripts of release 1.0 are unchanged, and its layout stages read its
+SDC as released, so ``make`` still rebuilds its databases. The ECO adds four scan flops, 27
+gates and the five hold buffers, keeps every other cell in place and routes the 73 nets that
+they touch, with every other wire held as it was. ``signoff/lopper_lsu_eco1.toml`` signs it
+off with the same locked limits, a ``[frozen]`` table on release 1.0's final database, and
 goals on the cells added, removed and moved and the nets rerouted.
 
+Run R21 built release 1.1 with ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone, in
+three calls joined by the content stamps, and gave SIGNOFF PASS with the own scripts passing.
+Setup is +2.0 ps at SS and hold +0.8 ps at FF. The release run,
+``signoff run signoff/lopper_lsu_eco1.toml --release``, gave SIGNOFF PASS in the project
+folder on the same databases, with the lock and record checks among its passes. Slack, power
+and IR drop rest on the typical-only timing view of the macro, so they are estimates.
+
 The hand-off views of release 1.1 are built by ``make views views-check
-VIEWS_BUILD=build/eco1``. They carry the corrections found in release 1.0's views: the
-block's derates are folded into the Liberty models, with an early model for min
-analysis; each corner and mode has a stand-alone SDC; and an LVS netlist with every
-physical cell and the supply pins stands beside the timing netlist (Lopper-LSU
-integration notes, Hand-off views).
+VIEWS_BUILD=build/eco1``, and the check passed on R21's final database. The block's derates,
+the SRAM's guard among them, are folded into the Liberty models, with an early model for min
+analysis; each corner and mode has a stand-alone SDC; and an LVS netlist with every physical
+cell and the supply pins stands beside the timing netlist (Lopper-LSU integration notes,
+Hand-off views).
+
+Known misses of release 1.1: the margins stay thin (+2.0 ps of setup at a free-count register,
++0.8 ps of hold at an issue-queue register), and R21 ran ``make signoff`` in three calls rather
+than one. The weaknesses listed under release 1.0 below still apply.
 
 Release 1.0
 -----------
@@ -105,7 +119,8 @@ Known misses and weaknesses
   own scripts passed, and every database equalled R16's byte for byte, the SPEF and GDS
   apart from their write dates.
 * The margins are thin, with +2.0 ps of setup at SS and +0.4 ps of hold at FF. The hold path
-  ends at a macro write-data pin.
+  ends at a macro write-data pin, and with release 1.1's guard on the SRAM's pin checks it
+  reads -4.6 ps.
 * The free-count registers stand at their north pins, far from the load-queue logic that
   drives them, and their paths have the least setup margin in the block.
 * The timing models read 15.5 to 57.5 ps optimistic against flat timing on R16's final
@@ -134,4 +149,5 @@ From a clean checkout, with the tools that the README lists:
 
 At tag v1.0, ``make signoff`` builds every stage from the committed files and ends with the
 sign-off run and the project's own scripts. In later commits the same run of release 1.0 is
-``make signoff-1.0``, and ``make signoff`` goes on to release 1.1.
+``make signoff-1.0``, and ``make signoff`` goes on to release 1.1. At tag v1.1 the same four
+commands build and sign off release 1.1, with ``VIEWS_BUILD=build/eco1`` for its views.

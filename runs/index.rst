@@ -27,6 +27,7 @@ R17   a19a084   sign-off run     +2.0        0.0         +0.4        0          
 R18   755462f   sign-off run     +2.0        0.0         +0.4        0          0        15,812       r18_copy_disable_eco.rst
 R19   0e1079a   sign-off run     +2.0        0.0         +0.4        0          0        15,812       r19_held_wire_eco.rst
 R20   451773b   sign-off run     +2.0        0.0         +0.4        --         0        15,812       r20_access_point_eco.rst
+R21   d9b74ca   sign-off run     +2.0        0.0         +0.8        --         0        15,812       r21_sram_check_guard.rst
 ====  ========  ===============  ==========  ==========  ==========  =========  =======  ===========  =============================
 
 R01 used a stand-in netlist, R02 the RTL at LQ_DEPTH 48 (timed at global placement,
@@ -44,4 +45,4 @@ and its DRC figure is the router's markers after its second iteration. R10 is re
 up to global routing, with setup and hold at SS and FF on the global routes after their
 repair; its area is that of the hold stage, and its DRC figure is the router's markers when
 it stalled in its seventh iteration. R11 times on the wire RC fitted to R09's extraction,
-so its slack reads heavier than R10's at the same stage. It reached a whole sign-off run, whose setup at SS, hold at FF and router markers stand in its row, with the stock-cell and macro area of the final database (its stages to global routing ran at commit 3ca9028). R12 is a trial without the dense-pin cells, on R11's settings otherwise, recorded up to global routing, with setup and hold after that stage's repair and the area of the hold stage. R13 is the full ECO on R11's routed database. Its slack and hold are the resizer's, with the changed nets on placement estimates, and its DRC figure is the ECO router's markers after its fourth iteration, the last one finished before the commit that records it. R14 is R11's routed database through the flavour-swap ECO and a whole sign-off run, whose setup at SS and hold at FF stand in its row; its area and router figures are R11's, since swaps change neither. R15 repairs at global routing with margins (global-route stage at commit 3cd696f, on R11's hold-stage database) and runs make signoff from there; its row holds the sign-off's setup at SS and hold at FF, the router's markers and the stock-cell and macro area of the final database. R16 is R15's routed database through the ECO with clock-buffer swaps and a whole sign-off run, which passed; its row holds the sign-off's setup at SS and hold at FF, and its router and area figures are R15's, since swaps change neither. R17 is ``make signoff`` from a clean checkout in one call, which rebuilt R16's databases byte for byte in 5 h 3 min; its row holds its own sign-off's setup at SS and hold at FF, its router's markers and the area of its final database. R18 rebuilt R17's release 1.0 database on a new machine and ran release 1.1's copy-disable ECO on it with a whole sign-off run of the ECO's configuration; its row holds that run's setup at SS and hold at FF, the ECO router's markers and the area of the ECO's final database. R19 is ``make signoff`` of release 1.1 from a clean checkout in one call, which rebuilt R18's databases of both releases byte for byte; its row holds that run's figures, which equal R18's. Its trials of the wire-keeping ECO mode are in its record. R20's row is its trial T6 in the project folder: the wire-keeping ECO with its new placement test on R18's rebuild of release 1.0, and a whole sign-off run on a copy of the ECO's configuration that names the trial's files. The row holds that run's setup at SS and hold at FF, the router's markers and the area of the trial's final database. Its global route was not recorded, so its overflow is left blank.
+so its slack reads heavier than R10's at the same stage. It reached a whole sign-off run, whose setup at SS, hold at FF and router markers stand in its row, with the stock-cell and macro area of the final database (its stages to global routing ran at commit 3ca9028). R12 is a trial without the dense-pin cells, on R11's settings otherwise, recorded up to global routing, with setup and hold after that stage's repair and the area of the hold stage. R13 is the full ECO on R11's routed database. Its slack and hold are the resizer's, with the changed nets on placement estimates, and its DRC figure is the ECO router's markers after its fourth iteration, the last one finished before the commit that records it. R14 is R11's routed database through the flavour-swap ECO and a whole sign-off run, whose setup at SS and hold at FF stand in its row; its area and router figures are R11's, since swaps change neither. R15 repairs at global routing with margins (global-route stage at commit 3cd696f, on R11's hold-stage database) and runs make signoff from there; its row holds the sign-off's setup at SS and hold at FF, the router's markers and the stock-cell and macro area of the final database. R16 is R15's routed database through the ECO with clock-buffer swaps and a whole sign-off run, which passed; its row holds the sign-off's setup at SS and hold at FF, and its router and area figures are R15's, since swaps change neither. R17 is ``make signoff`` from a clean checkout in one call, which rebuilt R16's databases byte for byte in 5 h 3 min; its row holds its own sign-off's setup at SS and hold at FF, its router's markers and the area of its final database. R18 rebuilt R17's release 1.0 database on a new machine and ran release 1.1's copy-disable ECO on it with a whole sign-off run of the ECO's configuration; its row holds that run's setup at SS and hold at FF, the ECO router's markers and the area of the ECO's final database. R19 is ``make signoff`` of release 1.1 from a clean checkout in one call, which rebuilt R18's databases of both releases byte for byte; its row holds that run's figures, which equal R18's. Its trials of the wire-keeping ECO mode are in its record. R20's row is its trial T6 in the project folder: the wire-keeping ECO with its new placement test on R18's rebuild of release 1.0, and a whole sign-off run on a copy of the ECO's configuration that names the trial's files. The row holds that run's setup at SS and hold at FF, the router's markers and the area of the trial's final database. Its global route was not recorded, so its overflow is left blank. R21 is ``make signoff`` of release 1.1 from a clean clone with the SRAM's pin checks guarded and five hold buffers added to the ECO, in three calls joined by the content stamps; its row holds that run's setup at SS and hold at FF, the ECO router's markers and the area of the ECO's final database, and its overflow is left blank for the same reason.

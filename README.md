@@ -7,97 +7,97 @@ on four fakeram7_256x32 banks. Dispatch delivers four memory ops a cycle, the qu
 and two stores a cycle oldest-first, and two store searches a cycle find younger loads that ran too
 early. It is one flat level, `lopper_lsu`, closed on ASAP7 at 800 MHz (SS, 0.63 V, 100 C).
 
-Release 1.0 is tag v1.0. Release 1.1 adds `CTRL[7:4]` (`copy_disable`), one bit to turn
-each predictor copy off for lookups, as an ECO on release 1.0's routed database: the patch
-`eco/copy_disable.patch` on the sources, which `make` applies to a copy under build/eco1, and
-`flow/eco1_change.tcl` on the layout. Release 1.1 is not tagged yet (State, below).
+Release 1.0 is tag v1.0. Release 1.1 is tag v1.1: it adds `CTRL[7:4]` (`copy_disable`), one
+bit to turn each predictor copy off for lookups, as an ECO on release 1.0's routed database.
+The ECO is the patch `eco/copy_disable.patch` on the sources, which `make` applies to a copy
+under build/eco1, and `flow/eco1_change.tcl` on the layout. The same ECO puts a hold buffer
+before five SRAM pins, because release 1.0's layout was built with the SRAM's own setup and
+hold checks at their typical 50 ps, and the constraints now guard them by 10% (55 ps) as they
+guard its read delay.
 
 ![Layout](runs/layout.png)
 
-The picture is release 1.1's final database of run R18 (R19 rebuilt it byte for byte), fill
-left out: macros in dark grey, issue-queue flops in red, load-queue flops in blue, predictor
-flops in green, register-port flops in ochre, all other cells in light grey, and the 31 cells
-of the ECO in magenta, drawn 1 um larger on each side so that they show.
+The picture is release 1.1's final database of run R21, fill left out: macros in dark grey,
+issue-queue flops in red, load-queue flops in blue, predictor flops in green, register-port
+flops in ochre, all other cells in light grey, and the 36 cells of the ECO in magenta, drawn
+1 um larger on each side so that they show.
 
 ## Targets and results
 
-Figures come from run R19 (runs/r19_held_wire_eco.rst): `make signoff SIGNOFF_FLAGS=--record`
-in a fresh clone of commit 0e1079a with an empty build folder, one call of 2 h 39 min. It
-built release 1.0's database, byte for byte as in R18, then the ECO on it, also byte for byte
-as in R18, and it ran the sign-off command on signoff/lopper_lsu_eco1.toml and the project's
-own checks on the ECO's final database. The sign-off gave **SIGNOFF OPEN**. 28 checks passed,
-and only the goal `nets_rerouted` (304 against 63) was open. So release 1.1 is not signed off.
-The own checks passed. Slack, power and IR drop rest on the typical-only SRAM view, so they
-are estimates.
+Figures come from run R21 (runs/r21_sram_check_guard.rst): `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone, in three calls at commits 0f12b26, cad4cc6 and
+d9b74ca joined by the content stamps. It built release 1.0's database, byte for byte as in
+R18, then the ECO on it, and ran the sign-off command on signoff/lopper_lsu_eco1.toml and the
+project's own checks on the ECO's final database. The sign-off gave **SIGNOFF PASS**, and the
+own checks passed. The release run in the project folder on the same databases gave SIGNOFF
+PASS with the lock and record checks (runs/reports/r21_release.txt). Slack, power and IR drop
+rest on the typical-only SRAM view, so they are estimates.
 
-Run R20 (runs/r20_access_point_eco.rst) made the ECO method that keeps every untouched wire
-the default. Its trial T6 ran the change stage of this method in the project folder on R18's
-rebuild of release 1.0, and a whole sign-off run on a copy of the ECO's configuration that
-names the trial's files. That run read 63 nets rerouted, and every check but the record
-passed (the record failed only because the copy's name has no rows in runs/signoff.csv). The
-ECO row of the table gives both figures. `make signoff` of the new method from a clean
-checkout has not run yet.
-
-| Target (specification) | Limit | Measured (R19, release 1.1) | Status |
+| Target (specification) | Limit | Measured (R21, release 1.1) | Status |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns | setup +2.0 ps in func at SS (disp_lq_free[3]), +297.6 ps at TT, +403.7 ps at FF; shift +825.5 ps at SS | met, estimate |
-| Hold at SS and FF | 8 ps uncertainty | +0.4 ps at FF at a write-data pin of predictor copy 3, bank 0, in both modes; +26.2 ps at SS, +11.8 ps at TT | met, estimate |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns | setup +2.0 ps in func at SS (disp_lq_free[3]), +297.9 ps at TT, +402.8 ps at FF; shift +825.4 ps at SS | met, estimate |
+| Hold at SS and FF | 8 ps uncertainty | +0.8 ps at FF at an issue-queue register (entry_age[262]), in both modes; +26.1 ps at SS, +11.9 ps at TT; the SRAM pins' checks at 55 ps, worst SRAM pin +5.5 ps at FF | met, estimate |
 | Register-port clock | 10 ns, asynchronous | its port registers lie within 3.9 ps of their mean of 143.2 ps | met |
-| Uncertainty, port budgets, drivers, loads, derates | as specified | sdc, constrained, exceptions pass | met |
+| Uncertainty, port budgets, drivers, loads, derates | as specified, 5% OCV and 10% on the SRAM's read delay and pin checks | sdc, constrained, exceptions pass | met |
 | Outline and utilization | 1.5:1, 46% at start | core 218.32 x 145.80 um and die 220.48 x 147.96 um, unchanged from release 1.0 (frozen check: pins and outline unchanged) | met |
 | Pin edges | dispatch and retire north, pipes south, wakeup west, register port east | unchanged from release 1.0 (floorplan check 18 of 18) | met |
 | Signal layers | M1 to M7, one M7 track in three to the core, M8 and M9 power | no net above M7 (floorplan check) | met |
-| SLVT share | at most 35% of cells | 22.3% of 71,112 placed cells | met |
+| SLVT share | at most 35% of cells | 22.3% of 71,117 placed cells | met |
 | Static IR drop | 2% per rail, 1.2 mW per macro | 1.14% | met |
 | DRC | kit rules | no judged rule fails in the sampled windows | met in the sampled windows |
 | Routing and LVS | clean, no opens or shorts | router at 0 markers, routing, parasitics and LVS pass | met |
 | Slew and clock slew | Liberty and sign-off limits | electrical passes; clock slew 50.9 ps at TT against 60 ps | met |
 | Prediction latency | at most 5 cycles | 5 cycles (bench FIGURE prediction_latency) | met |
 | Throughput | 4 dispatched, 5 issued, 2 searches a cycle | 4.0 (two loads and two stores a cycle, each retired as early as the rules allow), peak 5, 2.0 (bench workload run). At LQ_DEPTH 32 the load queue sustains at most 2.9 loads a cycle | met |
-| Size | about 50,000 placed cells | 71,112 placed, 62,594 at synthesis | over; the plan's estimate is corrected from the measured counts (doc/plan.rst, Core size) |
+| Size | about 50,000 placed cells | 71,117 placed, 62,594 at synthesis | over; the plan's estimate is corrected from the measured counts (doc/plan.rst, Core size) |
 | Bench, coverage, mutants, netlist bench | sign-off bars | bench 16 of 16 items (twelve runs); coverage 100% of lines and 99.5% of branches; mutants 29 of 30 and 19 of 20 caught; gatesim 24 of 24 on the final netlist | met |
 | Equivalence | patched synthesis and final netlist against the patched RTL | equiv 6 of 6; rtl 6 of 6 | met |
-| ECO (release 1.1) | no start cell moved or removed; goals derived in the plan | frozen: pins, outline and placement unchanged; 31 cells added, 0 removed, 0 moved; 304 nets rerouted against 63 (R19); 63 rerouted, with setup +2.0 ps and hold +0.4 ps as above, in R20's trial T6 | not met in R19; met in R20's trial, not yet from a clean checkout |
+| ECO (release 1.1) | no start cell moved or removed; goals derived in the plan | frozen: pins, outline and placement unchanged; 36 cells added (31 for the change, 5 hold buffers), 0 removed, 0 moved; 73 nets rerouted | met |
 | Scan chains | eight chains, 0 to 6 on clk and within one flop, 7 on reg_clk | 1,049 to 1,050 flops on chains 0 to 6, 79 on chain 7 | met |
 | Scan shift (own simulation) | every chain shifts a pattern through | 8 of 8 chains pass on the ECO's final netlist | met |
 | Four-state reset (Icarus) | no control output unknown after reset | 12 of 12 checks pass on the ECO's final netlist | met |
-| Clock tree | designed targets (doc/plan.rst, Clock tree) | clk port registers -23.8 to +36.6 ps about their mean of 374.2 ps, gated and free flops 9.2 ps apart (clock report on the ECO's final database) | met |
+| Clock tree | designed targets (doc/plan.rst, Clock tree) | clk port registers -23.8 to +36.6 ps about their mean of 374.1 ps, gated and free flops 9.1 ps apart (clock report on the ECO's final database) | met |
 
 ## State
 
-The last whole sign-off run from a clean checkout is that of release 1.1 in run R19 (above).
-runs/signoff.csv holds its figures under `lopper_lsu_eco1`, which equal R18's, and release
-1.0's under `lopper_lsu` (run R17). RTL freeze is declared at commit 7a6d045 (doc/plan.rst,
-RTL freeze), and release 1.1's only RTL change is the patch in eco/. signoff/pending is
-empty, because the ECO's method is now the one that met the rerouted-net goal in R20's trial.
+Release 1.1 is signed off (run R21) and tagged v1.1. runs/signoff.csv holds its figures under
+`lopper_lsu_eco1`, and release 1.0's under `lopper_lsu` (run R17). RTL freeze is declared at
+commit 7a6d045 (doc/plan.rst, RTL freeze), and release 1.1's only RTL change is the patch in
+eco/. signoff/pending is empty.
 
 Closed:
 
+* Release 1.1 (tag v1.1): `make signoff` from a clean clone gave SIGNOFF PASS and the own
+  checks passed (run R21), and the release run passed in the project folder. The run went in
+  three calls joined by the content stamps, because the hold buffers and the goals were
+  committed while it ran. The change stage took 38 min 10 s with a peak of 42.1 GB on 15
+  threads, and the three calls about 2 h 55 min in all.
+* The SRAM guard: both SDC files scale the macro's own setup and hold checks by 10%, as its
+  read delay. Release 1.0's final database reads -4.6 ps of hold at FF with the guard
+  (+0.4 ps without it; runs/reports/r21_guard_before.txt). Release 1.0's layout stages read
+  its SDC as released (`build/lopper_lsu/frozen.sdc`, derived by the Makefile), so `make`
+  still rebuilds its databases. The ECO buffers the five SRAM pins under 5 ps of hold, and
+  the worst SRAM pin of release 1.1 has +5.5 ps.
 * Release 1.0 (tag v1.0): SIGNOFF PASS on R16's final database, the release run, and `make
-  signoff` from a clean checkout in one go (run R17). On a new machine, `make gds` in a clean
-  clone of 50af97f rebuilt its final database in 1 h 57 min (run R18) with the same router
-  markers and the same slack as R17. R17's byte sums went with the old machine, so R18's sums
-  are now committed (runs/reports/r18_sums.txt). Its sign-off is now `make signoff-1.0`.
-* Hand-off views (both releases): `make views views-check` folds the block's derates into the
-  Liberty models, with an early model for min analysis, so that no arc is optimistic against
-  flat timing by more than 1 ps (the models as written were up to 57.5 ps optimistic, and the
-  check fails on them); writes a stand-alone SDC for each corner and mode that a fresh session
-  with only the views reads to the same worst slack as `make final-timing`; and adds an LVS
-  netlist with every physical cell (runs/reports/r18_views_check.txt, Lopper-LSU integration
-  notes, Hand-off views). `VIEWS_BUILD=build/eco1` gives the views of release 1.1.
+  signoff` from a clean checkout in one go (run R17). Its databases were rebuilt byte for byte
+  in R18 and R21 (runs/reports/r18_sums.txt). Its sign-off is `make signoff-1.0`, whose
+  configuration now times the SRAM's pin checks with the guard, so it would read -4.6 ps of
+  hold there. It was not run again.
+* Hand-off views: `make views views-check VIEWS_BUILD=build/eco1` built and checked the views
+  of release 1.1 on R21's final database (runs/reports/r21_views_check.txt). The Liberty
+  models carry the block's derates, so that no arc is optimistic against flat timing by more
+  than 1 ps; a stand-alone SDC for each corner and mode reads to the same worst slack as
+  `make final-timing` in a fresh session; and an LVS netlist holds every physical cell
+  (Lopper-LSU integration notes, Hand-off views).
 * Release 1.1's specification, RTL, reference model and bench: the patch in eco/ adds
   `CTRL[7:4]` to the interface specification and the plan, the RTL (one term on each copy's
   `read_q` in the lookup cycle), the model, a case file with the bits set and a twelfth run,
   `+test=disable`. The change was reviewed from the requirements and the plan (findings E1 to
   E10 in doc/design_review.rst). CI runs the patched bench through the ECO's configuration.
-* `make signoff` of release 1.1 from a clean checkout in one call (run R19): 2 h 39 min, with
-  every database of both releases equal byte for byte to R18's, and SIGNOFF OPEN with only the
-  pending goal open.
-* Release 1.1's ECO (run R18): 31 cells added, none moved or removed, the clk chains within
-  one flop, the router converged in four iterations (208, 22, 18, 0 markers), and timing,
-  slew, LVS, DRC, equivalence, gate simulation, mutants and coverage pass. The router now
-  converges because the ECO holds the clock tree's non-default rules off the untouched nets
-  (R13 stopped on the same kind of markers).
+* The ECO's method keeps every untouched wire and places the new cells where no pin touches a
+  start wire and every signal pin has a router access point clear of them (run R20). After
+  routing it stops on any short between touched and untouched wires. `ECO1_HOLD=0` selects
+  run R18's method.
 * The first surviving mutant: the case that the review asked for (slot 3's load in entry 1
   removed in t+3 and the entry written again at once) is in `+test=disable`, and it does not
   catch the mutant, because a freed entry is offered to dispatch two cycles later and a write
@@ -106,28 +106,14 @@ Closed:
 
 Open (details in the run records):
 
-* Release 1.1 is not signed off, and not tagged. `make signoff` from a clean checkout of the
-  new ECO method, then the release run (`signoff run signoff/lopper_lsu_eco1.toml --release`)
-  on its database and the tag, are the next work. The method holds every untouched net as
-  fixed wiring for the router and places the new cells where no pin touches a start wire and
-  every signal pin has one of the router's access points clear of them. In R20's trial it
-  routed exactly the 63 touched nets to zero markers, with no short, and every check of the
-  trial's sign-off passed but the record (above). R19's short came from a flop pin whose access points all
-  lay under untouched M2 wires. The stage now also stops on any short between touched and
-  untouched wires, which the router's own report had missed. The change stage takes about 32
-  min with a peak of 41.9 GB on 15 threads, against 12 min for R18's method
-  (`ECO1_HOLD=0`), which R19's clean-checkout run used.
-* The views of 1.1 were built and checked on R18's ECO database, which R19 rebuilt byte for byte
-  (`make views views-check VIEWS_BUILD=build/eco1`: no model arc optimistic, the eight
-  stand-alone slacks equal to final-timing, the LVS netlist's 209,196 instances equal to the
-  database's; runs/reports/r18_eco1_views_check.txt), and on the database of R20's trial T6
-  with the same results (209,203 instances; runs/reports/r20_trial_views_check.txt). They
-  have to be built again on the database of the clean-checkout run.
+* `make signoff` has not yet run for release 1.1 in one call from a clean checkout of the
+  tagged commit. R21's three calls used the committed files at each step and rebuilt
+  everything from an empty build folder.
 * The router takes about half of release 1.0's build. Its first iteration leaves 24,607
   markers, most of them M2 end-of-line keep-outs inside the complex AND-OR and OR-AND cells,
   and M4 markers along four of the 41 power strap columns (R17 record).
-* The margins are thin (setup +2.0 ps, hold +0.4 ps at a macro pin), and both rest on the
-  typical-only SRAM view.
+* The margins are thin (setup +2.0 ps at a free-count register, hold +0.8 ps at an
+  issue-queue register), and both rest on the typical-only SRAM view.
 * The free-count registers stand at their north pins, about 160 um from the load-queue logic
   that drives them.
 * The known weaknesses of the bench, the RTL and the models are listed in doc/plan.rst
@@ -167,9 +153,9 @@ as signed off.
 | `make synth` / `make global-place` / `make place` | Synthesis; floorplan, power grid, scan swap, global placement, chain stitching and legalisation; design and timing repair (build/lopper_lsu/) |
 | `make cts` / `make hold` / `make global-route` / `make route` / `make eco` / `make finish` / `make gds` | Clock tree with setup repair, hold repair at SS and FF, global routing with setup and hold repair, detailed routing to convergence, its first session stopped after iteration `DRT_CHUNK` (default 7) and continued in a new one (`DRT_PASSES=N` bounds it for trials), flavour swaps for setup, slew and hold on the extracted wires, then on clock buffers for the paths that still fail, which keep every wire (`ECO_SCOPE=full` repairs with sizing and buffers and routes the changed nets again); routing, extraction, the ECO and finish run on `ROUTE_THREADS` (default 15), the other stages on `THREADS` (default 8), fill and final views (database, DEF, netlist, SPEF) with `make final-timing` at SS and FF in both modes, GDS |
 | `make ir-estimate` / `make route-markers` / `make synth-units` | Static IR drop of the placed database (an estimate with default activity), the router's markers classed by what they touch with a map, synthesis with the units kept for the cell counts by unit |
-| `make signoff` | Release 1.1 from the committed files: release 1.0's database, the ECO on it (`make eco1-gds`: patched sources, patched synthesis for equivalence, the change, flavour swaps, finish, GDS in build/eco1/), then the sign-off run on signoff/lopper_lsu_eco1.toml and the project's own scripts on the ECO's final database; the change stage keeps every untouched wire, and `ECO1_HOLD=0` selects run R18's method, in which the router may move them |
+| `make signoff` | Release 1.1 from the committed files: release 1.0's database, the ECO on it (`make eco1-gds`: patched sources, patched synthesis for equivalence, the SRAM pins that need a hold buffer, the change with those buffers, flavour swaps, finish, GDS in build/eco1/), then the sign-off run on signoff/lopper_lsu_eco1.toml and the project's own scripts on the ECO's final database; the change stage keeps every untouched wire, and `ECO1_HOLD=0` selects run R18's method, in which the router may move them |
 | `make signoff-1.0` | Release 1.0 alone: its sign-off run on signoff/lopper_lsu.toml and the own scripts on its final database |
-| `signoff run signoff/lopper_lsu.toml --release -j 12 --out build/signoff/release` | The release run on the final database that `make signoff` built: every check, with nothing allowed to stay open, and the run's figures compared with runs/signoff.csv |
+| `signoff run signoff/lopper_lsu_eco1.toml --release -j 12 --out build/signoff/release11` | The release run of release 1.1 on the final database that `make signoff` built (signoff/lopper_lsu.toml for release 1.0): every check, with nothing allowed to stay open, and the run's figures compared with runs/signoff.csv |
 | `make views` / `make views-check` | Hand-off views in build/lopper_lsu/views/ (`VIEWS_BUILD=build/eco1` for release 1.1): the abstract LEF with the core's M7 tracks free, SPEF at SS (max RC) and FF (min RC), Liberty models at SS and FF in func and shift with the derates folded in and an early model of each, a stand-alone SDC of each corner and mode, the GDS, the timing netlist and the LVS netlist; then the models against flat timing, the SDC in a fresh session against final-timing, and the LVS netlist against the database |
 | `make model` | The Murphi models of the ordering protocol and pipeline (outside CI) |
 | `make bench` | The testbench through `signoff run --only lock,design,bench` |
